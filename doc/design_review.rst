@@ -1,0 +1,77 @@
+..
+   ==========================================================================
+   design_review.rst -- plan review findings and their cover
+   ==========================================================================
+
+####################################
+Fortore-HMM design review
+####################################
+
+1 Scope
+=======
+
+The architecture plan was reviewed before any design work by readers who had
+only the requirements and the plan. Each finding below was shown with a
+failing case, and the specification carries its fix. A second reading of the
+plan, made later, gave the cases of section 3. The bench runs named here are
+those of the verification plan.
+
+2 First review
+==============
+
+The findings of the first review are listed below with their cover.
+
+===== ======================================================== ======== ============================================================ ============================================
+No.   Failing case                                             Severity Fix                                                          Covered by
+===== ======================================================== ======== ============================================================ ============================================
+R1    A stalled step kept its bucket in the shared lookup      high     The engine captures its bucket in its own 384-bit step       bench run ``walk_bursts``
+      capture flops; a lookup overwrote them and the retried            register, which a stall holds.
+      step lost one rule and duplicated another.
+R2    Candidates lost their priority and metadata after the    high     Stash winner and in-hand hit are latched with their fields   bench runs ``workload``, ``walk_bursts``
+      hit was latched, so back-to-back hits returned the                at t+4, the way winner at t+6.
+      next header's metadata.
+R3    After a ring reset, the old command's acknowledge        high     The ring raises a request only while the synchronized busy   bench run ``ring_reset``
+      completed the next command.                                       level is low, and busy covers the whole handshake.
+R4    The planned units cannot reach about 51,000 placed       high     Counted at the first synthesis and placement; the stash      flow runs, specification section 13
+      cells.                                                            depth is set within 8 to 24 and the planned size corrected
+                                                                        with measured figures. No padding, no cut.
+R5    The policy enable and staging words could change         medium   The core copies them once, at the take edge; writes while a  bench run ``ring_registers``
+      during a stalled walk.                                            command is pending are refused with ack code 1.
+R6    Table full was decided before the identity check.        medium   An add is refused only when its identity is absent, both     bench run ``fill``
+                                                                        buckets are full and no stash entry is free.
+R7    Reset edges were stated at the pins, not at the          medium   Each reset is defined by its domain's clock edges: effect    bench runs ``core_reset``, ``ring_reset``,
+      synchronized edges.                                               and end at the third edge after the pin changes.             ``both_resets``
+R8    Stash and in-hand compares ignored ``b1``.               low      Stash, in-hand and identity compares include ``b1``.         bench run ``commands``
+R9    Tenant and name were folded on every beat.               low      Tenant and name enter the hash with the end beat only.       bench run ``multibeat``
+R10   With ``scan_en`` held at 1 in the flow, shift hold       low      The flow's SDC leaves ``scan_en`` free; the sign-off modes   shift hold at FF in the first full sign-off
+      behind the clock gates was never repaired.                        hold it by case analysis.                                    run (not yet run)
+R11   A result bank without a VDD and a VSS strap on M9 over   medium   The M9 pitch puts both straps over every macro.              grid and ir in the first full sign-off run
+      it has no supply path.                                                                                                         (not yet run)
+===== ======================================================== ======== ============================================================ ============================================
+
+3 Second review
+===============
+
+Each case of the second reading held for the plan as written. The table gives
+the fix now in the specification and the test that shows it.
+
+===== ======================================================== ======== ============================================================ ============================================
+No.   Failing case                                             Severity Fix                                                          Covered by
+===== ======================================================== ======== ============================================================ ============================================
+S1    An asynchronously asserted reset reached the             high     Each reset pin passes through a plain two-flop synchronizer, bench runs ``core_reset``, ``ring_reset``,
+      synchronous reset logic of thousands of flops inside              so assertion is synchronous too; the effect edge is the      ``both_resets``
+      their setup window.                                               third after the pin falls.
+S2    After a ring reset during a stalled command, the         high     The ring's synchronizers of the core's levels take no        bench run ``ring_reset``
+      cleared busy synchronizer let a new command be                    reset, busy covers the handshake, and the minimum reset
+      acknowledged by the old one.                                      (40 ns) lets a command taken at its start show as busy.
+S3    A reset cleared held crossing data (staging words,       high     Staging, command copy, result code and counter snapshot      bench runs ``ring_reset``, ``core_reset``
+      result code) while the other domain still saw it as               take no reset; only the handshake levels do.
+      valid.
+S4    STATUS read idle with the old result right after a       medium   Busy is the ring's own request or the synchronized busy      bench run ``ring_registers``
+      COMMAND write.                                                    level; the result reads none from the accepted write.
+S5    A clear command under traffic had two readings: owning   medium   A clear owns every bank for 256 edges and empties the        bench run ``clear``
+      the banks or waiting for free edges.                              stash at its first; headers whose edge t+4 falls in it miss.
+S6    The B0 tie rule named no victim when the pointer stood   medium   The victim is the first lowest-priority way found            B0 bench run (not yet written)
+      on a way that was not tied.                                       cyclically from the pointer, starting at the pointer's own
+                                                                        way; the pointer advances by one after every eviction.
+===== ======================================================== ======== ============================================================ ============================================

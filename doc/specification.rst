@@ -1,0 +1,552 @@
+..
+   ==========================================================================
+   specification.rst -- Fortore-HMM block specification
+   ==========================================================================
+
+###################################
+Fortore-HMM block specification
+###################################
+
+1 Design
+========
+
+Fortore-HMM matches gRPC and HTTP/2 header fields against a table of 2,048
+rules and returns 32-bit routing metadata for each header. One block sits
+behind each 400G port's HPACK decoder. Headers arrive as 512-bit beats with a
+12-bit tenant, an 8-bit header-name index and start and end flags, valid-only
+with no backpressure. The block is one flat level, ``fortore_hmm``, closed on
+ASAP7 at 800 MHz. Two revisions exist: A0, the frozen netlist, and B0, A0
+plus the victim-policy change of section 12.
+
+The rule table is a two-table cuckoo hash. Table A holds each rule's primary
+bucket and table B its alternate bucket. Each table has 256 buckets of four
+ways, and each way is one pair of banks, so a bucket is one row read from four
+key banks and four result banks at one edge. A header is hashed into a 32-bit
+fingerprint ``fp`` and an 8-bit bucket index ``b1``. A lookup reads
+``A[b1]`` and ``B[b2]`` at once, with ``b2 = b1 ^ fold(fp)``, compares the
+eight ways, the 16-entry stash and the in-hand entry of the insert engine, and
+returns the highest-priority hit. Because ``fold`` depends only on the
+fingerprint, an entry moves between its two buckets without its string.
+
+Rules are added and deleted through ring registers. The insert engine runs the
+cuckoo displacement walk in cycles that no lookup uses, one displacement step
+every two cycles.
+
+The units and their measured size are listed in section 13.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two asynchronous clock domains.
+
+========== ========== ============== =============== ===============================================
+Clock      Port       Period, func   Period, shift   Contents
+========== ========== ============== =============== ===============================================
+clk_core   clk_core   1.25 ns        10 ns           beat input, hash, lookup, banks, stash, engine
+clk_ring   clk_ring   4.0 ns         10 ns           ring stage, registers, command and status link
+========== ========== ============== =============== ===============================================
+
+The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
+held at 1, both clock ports driven at 100 MHz by the tester). Capture uses the
+functional clocks in ``func``.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset pin, ``rst_core_n`` and
+``rst_ring_n``. Each pin passes through a plain two-flop synchronizer in its
+own domain, so both its assertion and its release reach the logic at a clock
+edge. Every other flop takes a synchronous reset from the synchronizer's
+output, or holds data under an enable and takes no reset. The two
+synchronizer flops of each domain are the only flops outside the scan chains.
+
+A reset is defined by its domain's clock edges. Let e1, e2 and e3 be the
+first three edges of the domain's clock after the pin changes.
+
+* The reset takes effect at e3 after the pin falls. Flops take their reset
+  values at e3, so ``res_out_valid`` (or ``ring_out_valid``) is 0 from e3.
+  Beats or frames sampled at e1 and e2 are still processed, but a header whose
+  result would leave at or after e3 gets no result.
+* The reset ends at e3 after the pin rises. e3 is the first edge at which the
+  domain samples its ports: a beat or frame presented in the cycle ending at e3
+  is accepted, one presented in the cycle ending at e2 is ignored.
+
+The minimum assertion is 40 ns for both pins (32 clk_core cycles, 10
+clk_ring cycles). This covers the pin's own synchronizer and two edges of the
+other domain's synchronizers of the handshake levels that the reset clears
+(section 8.3), so that each domain sees the other's levels settle while the
+reset is still held. Both clocks must run during reset.
+
+2.3 What a reset of one domain does
+-----------------------------------
+
+A core reset empties the lookup pipeline, drops the command busy and
+acknowledge levels, zeroes the counters and the round-robin pointer, and
+starts the table clear of section 6.8. The command data registers (copy of the
+staging words, result code, counter snapshot) keep their values, because the
+ring may be reading them. A command request that the ring still holds is
+taken after the clear and executed from the start.
+
+A ring reset drops the frame in flight (``ring_out_valid`` is 0), the command
+request level, the counter-mirror request and the status result, and restores
+the control register. The staging registers keep their values. A command
+already taken by the core completes in the core. Its acknowledge is ignored by
+the ring, and ``STATUS.busy`` reads 1 until the core is idle again. A command
+whose request was high when the ring reset took effect is either taken and
+executed in full, or not taken at all; which of the two happens depends on the
+clock phase, and software learns it from the counters.
+
+Both resets together leave an empty table, which the core clears after its
+reset, and an idle ring.
+
+3 Ports
+=======
+
+The ports are grouped by die edge. Every input is driven by a
+BUFx2_ASAP7_75t_R and every output loads 4 fF on the west and east edges and
+8 fF on the north edge.
+
+======= ==================== ====== ===== ===============================================
+Edge    Port                 Width  Dir   Timing
+======= ==================== ====== ===== ===============================================
+west    clk_core             1      in    core clock
+west    rst_core_n           1      in    asynchronous, active low
+west    hdr_in_valid         1      in    500 ps input delay to clk_core
+west    hdr_in_start         1      in    same
+west    hdr_in_end           1      in    same
+west    hdr_in_tenant        12     in    same
+west    hdr_in_name          8      in    same
+west    hdr_in_data          512    in    same
+east    res_out_valid        1      out   600 ps output delay to clk_core
+east    res_out_hit          1      out   same
+east    res_out_tenant       12     out   same
+east    res_out_name         8      out   same
+east    res_out_fingerprint  32     out   same
+east    res_out_priority     4      out   same
+east    res_out_metadata     32     out   same
+north   clk_ring             1      in    ring clock
+north   rst_ring_n           1      in    asynchronous, active low
+north   ring_in_valid        1      in    1.8 ns input delay to clk_ring
+north   ring_in_cmd          2      in    same
+north   ring_in_addr         16     in    same
+north   ring_in_data         32     in    same
+north   ring_in_station_id   4      in    static strap, timed as ring_in
+north   ring_out_valid       1      out   1.8 ns output delay to clk_ring
+north   ring_out_cmd         2      out   same
+north   ring_out_addr        16     out   same
+north   ring_out_data        32     out   same
+south   scan_en              1      in    held by case analysis in each mode
+south   scan_in              20     in    scan chain inputs
+south   scan_out             20     out   scan chain outputs
+======= ==================== ====== ===== ===============================================
+
+The register-level behaviour at the ports is given in the interface
+document. Every output is defined in every cycle: an output register that has
+nothing to send holds all zeros.
+
+4 Hash
+======
+
+4.1 Matrix
+----------
+
+The hash is a linear map over GF(2) from 532 input bits to 40 output bits.
+The input vector ``u`` is the beat's data (``u[511:0] = hdr_in_data``), then
+the tenant (``u[523:512]``) and the name (``u[531:524]``). Byte k of a header
+is ``hdr_in_data[8k+7:8k]``, and bytes beyond the header's length are zero.
+
+Column i of the matrix (i from 0 to 531) is the low 40 bits of the following
+64-bit function, with all arithmetic modulo 2^64:
+
+.. code-block:: text
+
+   z = (i + 1) * 0x9E3779B97F4A7C15
+   z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9
+   z = (z ^ (z >> 27)) * 0x94D049BB133111EB
+   z = z ^ (z >> 31)
+   column(i) = z[39:0]
+
+Software computes ``fp`` and ``b1`` with the same map, since the engine never
+sees the header string.
+
+4.2 Beat hash and fold
+----------------------
+
+For a beat, the data hash is ``X = XOR of column(i) over every i < 512 with
+u[i] = 1``, and the tenant-and-name hash is ``N = XOR of column(i) over
+512 <= i < 532 with u[i] = 1``. The running state ``S`` (40 bits, zero after
+reset) is updated by every beat with ``hdr_in_valid`` set::
+
+   S' = (start ? 0 : rotl1(S)) ^ X ^ (end ? N : 0)
+
+where ``rotl1(S) = {S[38:0], S[39]}``. Tenant and name enter only with the end
+beat, so their values on earlier beats do not matter. On an end beat,
+``fp = S'[31:0]`` and ``b1 = S'[39:32]``. A beat without start that follows an
+end beat continues from ``S``; the header it ends is answered like any other.
+
+The alternate bucket is ``b2 = b1 ^ fold(fp)`` with
+``fold(fp) = fp[7:0] ^ fp[15:8] ^ fp[23:16] ^ fp[31:24]``.
+
+5 Lookup pipeline
+=================
+
+5.1 Stages
+----------
+
+The latency is 8 core cycles for every header. Cycle t holds the end beat on
+the input ports, and its result is on ``res_out_*`` in cycle t+8.
+
+=============== ================================================ ==================================================
+Edge at end of  Register                                         Work in the cycle before
+=============== ================================================ ==================================================
+t               input                                            port to flop
+t+1             hash 1                                           sixteen 40-bit word partials, tenant-name partial
+t+2             hash 2 (running state ``S``)                     XOR of the partials with ``rotl1(S)``
+t+3             address (``b1``, ``b2``, key, claim)             ``b2 = b1 ^ fold(fp)``
+t+4             bank read latched; stash winner and in-hand hit  bank address mux; stash and in-hand compare
+t+5             lookup read capture (8 key words, 8 results)     SRAM clock to output
+t+6             way winner                                       eight key compares, way winner select
+t+7             output                                           resolve among three candidates
+=============== ================================================ ==================================================
+
+Only beats with ``hdr_in_valid`` and ``hdr_in_end`` set become lookups. The
+address register's valid flag is the lookup's bank claim: when it is set, the
+banks are read for the lookup at the next edge (t+4), and that edge is
+**claimed**. Every other edge is **free** for the insert engine.
+
+5.2 Snapshot
+------------
+
+A lookup sees the table, the stash and the in-hand entry as they stand just
+before its edge t+4: the banks return what was written up to edge t+3, and the
+stash and in-hand compares use the register values held in the cycle before
+t+4. The engine writes the banks only at free edges, and changes the stash and
+the in-hand entry at any edge, each change moving a rule between places at one
+edge. Every rule is therefore in exactly one place in every cycle, and visible
+to every lookup.
+
+5.3 Matching
+------------
+
+A table way hits when its valid bit is set and its tenant, name and
+fingerprint equal the header's; the bucket is implied by the row. A stash
+entry or the in-hand entry hits when it is valid and its tenant, name,
+fingerprint and ``b1`` equal the header's. Each candidate is latched with its
+priority and metadata in the register that holds its hit:
+
+* the stash winner (highest priority among hitting entries, lowest index on a
+  tie) and the in-hand hit at t+4;
+* the way winner (highest priority among the eight ways, ties to the lower
+  way, table A before table B) at t+6.
+
+At t+7 the highest priority among the three wins, ties going to the way
+winner, then the stash winner. Priority 15 is the highest. A rule's identity
+is its tenant, name, fingerprint, ``b1`` and priority, and the engine never
+stores one identity twice, so two hits of one header always differ in
+priority.
+
+5.4 Result
+----------
+
+A result carries ``res_out_valid = 1``, the header's tenant, name and
+fingerprint, and on a hit ``res_out_hit = 1`` with the winner's priority and
+metadata. On a miss the hit, priority and metadata fields are 0. A lookup
+whose edge t+4 falls within a table clear (section 6.8) is a miss, whatever
+the stash and the in-hand entry hold.
+
+6 Insert engine
+===============
+
+6.1 Storage formats
+-------------------
+
+Each key bank word is 64 bits, and each result bank word holds the 32-bit
+metadata of the same way.
+
+========= ========== ============================
+Bits      Field      Meaning
+========= ========== ============================
+31:0      fp         fingerprint
+39:32     name       header-name index
+51:40     tenant     tenant
+55:52     priority   15 is the highest
+56        valid      way holds a rule
+63:57     zero       written as 0
+========= ========== ============================
+
+A stash entry and the in-hand entry hold valid, priority, tenant, name,
+fingerprint, ``b1`` and metadata (97 bits). A rule stored in table A at row r
+has ``b1 = r``; one stored in table B at row r has ``b1 = r ^ fold(fp)``.
+
+6.2 Commands
+------------
+
+The engine runs one command at a time, copied from the ring's staging
+registers when the command is taken (section 8.2): add (key, priority, ``b1``,
+metadata), delete (key, priority, ``b1``) and clear. The engine derives
+``b2 = b1 ^ fold(fp)`` from the copy.
+
+Each command ends at its **done edge**, which loads the result code, raises
+the acknowledge level and updates the counters (section 8.4).
+
+============== ===== ===================================================
+Result code    Value Meaning
+============== ===== ===================================================
+none           0     no result yet (after a ring reset or a new command)
+added          1     a new rule was stored
+updated        2     an existing identity had its metadata rewritten
+deleted        3     the rule was removed
+not found      4     delete of an absent identity
+table full     5     add refused, nothing written
+cleared        6     table and stash emptied
+============== ===== ===================================================
+
+6.3 Engine timing rules
+-----------------------
+
+The engine is a state machine in the core domain. Each action below happens
+at one edge, and every condition that selects it is taken from register
+values held in the cycle before that edge. An action that reads or writes a bank waits for the next free
+edge; every other action takes the next edge, claimed or not. A waiting action
+keeps all its inputs, since only the engine changes the banks, the stash and
+the in-hand entry.
+
+6.4 Probe
+---------
+
+1. **Take** (any edge): the command registers load the staging words and the
+   busy level rises. A clear goes to section 6.8; add and delete continue.
+2. **Read** (free edge): read ``A[b1]`` and ``B[b2]``, all sixteen banks.
+3. **Capture** (next edge): the engine's own 384-bit step register takes the
+   four ways of ``A[b1]`` (key and result words), and eight match flags and
+   eight empty flags are latched for the ways of both buckets. A way matches
+   when it is valid and its tenant, name, fingerprint and priority equal the
+   command's. It is empty when its valid bit is clear.
+4. **Decide**: the next action follows from the flags and from the stash
+   compare against the command (valid entries with equal tenant, name,
+   fingerprint, ``b1`` and priority).
+
+6.5 Add
+-------
+
+The first case that applies is taken.
+
+1. Identity in the stash: write the metadata into that entry (next edge).
+   Done, updated.
+2. Identity in a way: write the metadata into that way's result bank at its
+   row (free edge). Done, updated.
+3. An empty way in ``A[b1]``: write the rule into the lowest such way (key and
+   result words, free edge). Done, added.
+4. An empty way in ``B[b2]``: the same in table B. Done, added.
+5. No free stash entry: nothing is written (next edge). Done, table full, and
+   the failed-add counter counts it.
+6. Otherwise the walk starts: the rule becomes the in-hand entry (next edge),
+   with an eviction count of 0. The step register still holds ``A[b1]``, which
+   is full, so the walk's first step works on table A at row ``b1``.
+
+6.6 Walk
+--------
+
+A step works on the bucket in the step register (table X, row r) and the
+in-hand entry H.
+
+1. The bucket has an empty way: write H into the lowest empty way (free edge),
+   and H becomes invalid. Done, added.
+2. The eviction count is 64: H moves into the lowest free stash entry (next
+   edge). Done, added.
+3. Otherwise **evict** (free edge): the victim V is way ``rr`` of the bucket,
+   where ``rr`` is the global 2-bit round-robin pointer. H is written over V in
+   both banks, V becomes the in-hand entry (its ``b1`` from section 6.1), and
+   ``rr`` and the eviction count advance by one. At the same edge the engine
+   reads V's other bucket, row ``r ^ fold(fp_V)`` of the other table. At the
+   next edge the step register captures that bucket, and the following cycle
+   runs the next step.
+
+With no lookups, a walk runs at exactly one eviction every two cycles. A
+claimed edge stalls an eviction, which retries at the next edge; with a
+lookup every cycle the walk makes no progress. Only the engine fills the
+stash and it runs one command at a time, so a walk that started with a free
+stash entry always has one at its end.
+
+The eviction is the path that sets the clock: from the step register through
+empty-way detect, victim select, the four ways' fingerprint folds (computed in
+parallel and then selected), the next row, the claim check and the bank
+address and write-enable mux, to the pins of all sixteen banks.
+
+6.7 Delete
+----------
+
+1. Identity in the stash: the entry becomes invalid (next edge). Done,
+   deleted.
+2. Identity in a way: the way is written (free edge) with the refill entry,
+   or with zeros if there is none. The refill entry is the lowest-index valid
+   stash entry whose bucket in that table is the freed row (``b1`` for table
+   A, ``b1 ^ fold(fp)`` for table B); it becomes invalid at the same edge.
+   Done, deleted.
+3. Otherwise nothing changes (next edge). Done, not found.
+
+6.8 Clear
+---------
+
+A clear writes zero to rows 0 to 255 of all sixteen banks, one row at each of
+256 consecutive edges, whether the edges are claimed or not, and empties the
+stash and the in-hand entry at its first edge. Every lookup whose edge t+4
+falls on one of these edges is a miss.
+
+* After a core reset, the clear's first edge is the reset's end edge e3, and
+  its last is e3+255. The core becomes ready (``STATUS.core_ready``) at the
+  last edge. A command request waits until then.
+* A clear command taken at edge T writes at T+1 to T+256, and T+256 is its
+  done edge (cleared). It zeroes the rule counter; the lookup, hit and
+  failed-add counters keep counting.
+
+7 Stash
+=======
+
+The stash holds 16 entries in flops. Only the engine writes it: an add's
+metadata update, the end of a walk after 64 evictions, a delete, a delete's
+refill and a clear. A free entry is taken at the lowest index. Each lookup
+compares all entries in the cycle before its edge t+4 (section 5.3).
+
+Stash depth is the block's sizing parameter (8 to 24 accepted). It sets the
+table load at which adds fail, not the lookup rate; section 13 records the
+chosen depth and its reason.
+
+8 Ring registers and crossings
+==============================
+
+8.1 Ring stage
+--------------
+
+The ring carries one frame per ring cycle. A frame sampled at a ring edge
+leaves on ``ring_out_*`` after that edge, one ring cycle later. A request
+(read or write) whose address bits 15:12 equal ``ring_in_station_id`` is
+replaced by its response; every other valid frame is copied unchanged. The
+register map and the response codes are given in the interface document.
+
+8.2 Command handshake
+---------------------
+
+The handshake is four-phase on levels.
+
+1. An accepted write to ``COMMAND`` raises the request level ``req`` and sets
+   the status result to none. The ring accepts it only while no command is
+   pending, where pending is ``req`` or the synchronized busy level.
+2. The core samples ``req`` through two flops. At the first edge at which the
+   second flop reads 1, the engine is idle and the clear is over, it takes the
+   command: it copies the staging words and raises ``busy``.
+3. At the done edge the core loads the result code and raises ``ack``;
+   ``busy`` stays high.
+4. The ring samples ``ack`` through two flops. At the first ring edge at which
+   the second flop reads 1 while ``req`` is high, the ring copies the result
+   code and drops ``req``.
+5. The core, seeing its synchronized request low, drops ``ack`` and ``busy``
+   at the same edge. The ring sees busy low two edges later, and the next
+   command can be accepted.
+
+Busy covers the whole handshake, so the ring can never see an idle core while
+the core still owes an acknowledge. The staging words are stable while
+``req`` is high, and the result code while ``ack`` is high.
+
+8.3 Crossings
+-------------
+
+Every path between the domains is one of these; any other is a defect.
+
+============================== ============= ============================================================
+Crossing                       Direction     Scheme
+============================== ============= ============================================================
+command request ``req``        ring to core  two-flop synchronizer
+staging words and operation    ring to core  held while ``req`` is high, copied when the command is taken
+``busy``                       core to ring  two-flop synchronizer
+``ack``                        core to ring  two-flop synchronizer
+result code                    core to ring  held while ``ack`` is high, copied when the ring sees it
+mirror request                 ring to core  two-flop synchronizer
+mirror acknowledge             core to ring  two-flop synchronizer
+counter snapshot               core to ring  held while the mirror acknowledge is high
+core ready                     core to ring  two-flop synchronizer
+``rst_core_n``, ``rst_ring_n`` pin to domain two-flop reset synchronizer
+============================== ============= ============================================================
+
+The synchronizers of levels from the other domain take no reset: they keep
+sampling through a reset of their own domain, so that a domain leaving reset
+sees the other domain's levels as they are.
+
+8.4 Counters and mirror
+-----------------------
+
+The core counts rules in the table (12 bits, added minus deleted, zeroed by a
+clear), stash entries (5 bits, the number of valid entries), lookups (32 bits,
+one per result), hits (32 bits) and failed adds (32 bits). The ring keeps a
+mirror, refreshed continuously by a four-phase exchange: the ring raises its
+mirror request whenever the request and the synchronized acknowledge are both
+low; the core, seeing the request, copies the counters into its snapshot and
+raises its acknowledge; the ring, seeing the acknowledge, copies the snapshot
+and drops its request; the core drops its acknowledge when it sees the request
+low. A mirror read is a few ring cycles old.
+
+9 Scan and clock gating
+=======================
+
+Every flop but the two reset synchronizers is a scan flop (SDFHx*, QN only,
+so chains invert). There are 20 chains, stitched by location in the layout:
+chains 0 to 17 hold core flops and chains 18 and 19 ring flops, at most 400
+flops a chain, with no lockup latch. No chain ends on a synchronizer's first
+stage. The RTL declares ``scan_en``, ``scan_in`` and ``scan_out`` with the
+outputs tied low, and the layout rewires them.
+
+Registers wider than 16 bits that load under an enable are clock gated through
+a wrapper around the kit's ICG cell, whose test enable is ``scan_en``: the
+input register, the hash partials and state, the address key, the lookup read
+capture, the stash entries, the in-hand entry, the step register, the command
+registers, the counter snapshot and the ring's staging and mirror registers.
+
+10 Floorplan
+============
+
+The floorplan, its derivation from the first synthesis and the power grid are
+given in the physical design notes of the flow. The die is a 1.6:1 rectangle
+with its long edges north and south, sized for 50% starting utilization,
+taken as synthesized standard-cell area plus macro area over core area.
+Table A's banks stand along the south edge and table B's along the north, key
+and result banks of each way facing a shared channel. Signals use M1 to M7 and
+power M8 and M9.
+
+11 Timing budget
+================
+
+Setup is held at SS, 0.63 V, 100 C with 5% OCV and 35 ps setup uncertainty;
+hold at SS and FF with 8 ps. The SRAM Liberty views are typical only, so every
+figure through a macro carries a 10% derate and is an estimate.
+
+========================================== ========================= ==============================================
+Path                                       Available                 Plan
+========================================== ========================= ==============================================
+hdr_in port to input flop                  1250 - 500 - 35 = 715 ps  flops on the west edge
+hash stage                                 about 1150 ps             5 to 6 XOR levels, fan-out of each bit
+address register to bank pins              about 1100 ps             bank mux, about 80 um of wire
+displacement step                          about 1100 ps             at least 150 ps of slack in A0, kept for B0
+SRAM read to capture flop                  1250 - 240 - 35 ps        capture flops at the channel mouth
+resolve                                    about 1150 ps             three candidates
+output flop to res_out port                1250 - 600 - 35 = 615 ps  flops on the east edge
+ring ports                                 4000 - 1800 - 35 ps       ring stage under the north pins
+========================================== ========================= ==============================================
+
+12 B0 victim policy
+===================
+
+B0 adds bit 0 of the ``CONTROL`` register, the victim-policy enable, which
+resets to 0. The core copies it with the staging words when it takes a
+command, so every add runs under one policy. With the copy set, the victim of
+an eviction is the first lowest-priority way found cyclically from ``rr``,
+starting at way ``rr`` itself. The pointer still advances by one after every
+eviction. With the copy clear, the victim is way ``rr`` as in A0.
+
+13 Size
+=======
+
+The planned size, the measured counts of the first synthesis and placement,
+and the chosen stash depth are recorded here once measured.
