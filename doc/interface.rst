@@ -156,8 +156,8 @@ lookup and a step landing at one edge           the lookup sees the state before
                                                 one place (bank or in-hand entry) at every edge
 lookup and a delete's stash refill              the refill entry leaves the stash and enters the way at one free edge; a
                                                 lookup before it hits the stash entry, one after it hits the way
-lookup and a metadata update                    a lookup whose edge t+4 is before the update's edge returns the old metadata,
-                                                one at or after it the new
+lookup and a metadata update                    a lookup whose edge t+4 is at or before the update's edge returns the old
+                                                metadata, one after it the new
 lookup during a table clear                     miss if its edge t+4 is one of the clear's 256 edges
 add of an existing identity                     the metadata is rewritten in place, result updated; no second copy is made
 add of the same key with another priority       a new rule; a lookup returns the higher-priority one

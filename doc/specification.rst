@@ -24,7 +24,7 @@ ways, and each way is one pair of banks, so a bucket is one row read from four
 key banks and four result banks at one edge. A header is hashed into a 32-bit
 fingerprint ``fp`` and an 8-bit bucket index ``b1``. A lookup reads
 ``A[b1]`` and ``B[b2]`` at once, with ``b2 = b1 ^ fold(fp)``, compares the
-eight ways, the 16-entry stash and the in-hand entry of the insert engine, and
+eight ways, the 24-entry stash and the in-hand entry of the insert engine, and
 returns the highest-priority hit. Because ``fold`` depends only on the
 fingerprint, an entry moves between its two buckets without its string.
 
@@ -406,7 +406,7 @@ falls on one of these edges is a miss.
 7 Stash
 =======
 
-The stash holds 16 entries in flops. Only the engine writes it: an add's
+The stash holds 24 entries in flops. Only the engine writes it: an add's
 metadata update, the end of a walk after 64 evictions, a delete, a delete's
 refill and a clear. A free entry is taken at the lowest index. Each lookup
 compares all entries in the cycle before its edge t+4 (section 5.3).
@@ -548,5 +548,26 @@ eviction. With the copy clear, the victim is way ``rr`` as in A0.
 13 Size
 =======
 
-The planned size, the measured counts of the first synthesis and placement,
-and the chosen stash depth are recorded here once measured.
+The plan put the block at about 51,000 placed cells with a 16-entry stash.
+The first synthesis and placement of the full RTL, counted before the depth
+was chosen, gave far fewer. The table below gives the counts of the flow runs
+recorded in the run log (placed counts exclude taps and fill).
+
+=============================== ============== ==============
+Figure                          Depth 16       Depth 24
+=============================== ============== ==============
+Synthesized cells, with macros  24,509         30,759
+Flops                           5,262          6,102
+Placed cells                    25,344         31,527
+Placed cells after clock tree   not built      36,716
+Standard-cell area, placed      4,471 um2      5,387 um2
+=============================== ============== ==============
+
+One stash entry costs about 780 cells with its compare and select, so the
+accepted range of 8 to 24 entries moves the count by about 13,000. The depth
+is set to 24, the top of the range, which comes nearest the planned size. The
+planned size is corrected to about 37,000 placed cells after the clock tree
+and hold repair. The gap to 51,000 is in the plan's estimate of the hash and
+compare logic, which synthesis shares more than the plan assumed, and no
+logic is added to close it. The locked cell ceiling of 102,000 stays well
+above the design.

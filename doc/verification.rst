@@ -56,7 +56,9 @@ synchronizers, the header pipeline from input to output register, the hash
 state, the sixteen banks, the stash, the in-hand entry, the step register, the
 insert engine with its probe, walk, delete and clear timing, the
 round-robin pointer, the command handshake and the counter mirror with their
-two-flop synchronizers, and the ring frame stage and register map. Each edge
+two-flop synchronizers, and the ring frame stage and register map. Its stash
+depth is 24, as in the RTL, and the case generator takes every slot count from
+that one constant. Each edge
 of either clock is evaluated from the values held before it, and a value that
 crosses between domains is read as it stands at the other domain's edge.
 
@@ -83,7 +85,8 @@ The model checks itself while the cases are generated.
 Each run has four files, each starting with a comment line that names the
 generator. ``python3 model/generate_cases.py`` rebuilds all of them bit for
 bit from fixed seeds, and ``python3 model/generate_cases.py NAME`` one run.
-Together they take about 4.5 MB.
+Together they take about 6 MB. The testbench holds at most 131,072 core
+cycles, 32,768 ring cycles and 4,096 beats in one run.
 
 =============== ======== =============================================================================
 File            Width    Contents
@@ -177,29 +180,46 @@ t+4 is one before, on and one after the changing edge.
 4.4 fill
 --------
 
-Three rounds first fill the whole stash with sixteen rules of one key, their
-priorities rising with the slot in the first round, falling in the second and
-shuffled in the third. The rules are deleted from the top with a lookup before
-each delete, so that every pair of stash slots meets in the stash winner
-select with either slot ahead. A walk in a full bucket pair depends only on the pair and the pointer,
-so the adds are planned first and the rules that will end in the stash are
-then given the key. Two more rounds fill the stash again from the same bucket
-pairs, and sixteen deletes of one way refill it from stash entries 0 to 15 in
-turn, into table A in one round and into table B in the other.
+The stash is filled and emptied eleven times. A walk in a full bucket pair
+depends only on the pair and the round-robin pointer, so each fill plans its
+adds first and then gives every rule that will end in the stash the key and
+priority chosen for its slot.
 
-Two bucket pairs are then walked until all 16 stash entries are used: one
-pair of distinct rules, and one of a single key at all 16 priorities, whose
-eight highest priorities are given, by the same planning, to the rules that
-end in the stash. With the stash full, an update of a way, an update of every
-stash entry, an add with a free way in table A and one with a free way only in
-table B are taken, and an add that needs a walk is refused with nothing
-written. Eight deletes in one
-table-B bucket then refill it from stash entries 0 to 7 in turn, and the
-refused add walks in. Finally the single key is looked up and its
-highest-priority rule deleted, sixteen times, so that the stash winner is
-chosen among up to eight stash hits and then the way winner among up to
-eight ways. The rule, stash and failed-add counters are read while every
-command runs.
+Six fills check the stash winner select. The slots are taken in blocks of
+eight, and two blocks share one key at all sixteen priorities, rising with the
+slot in one fill and falling in the other, while the third block holds a
+second key in shuffled order. Each key is looked up and its highest-priority
+rule deleted until it misses, so that every pair of slots meets in the winner
+select with either slot ahead. At a depth of 16 or less, one key covers the
+stash in three fills, with rising, falling and shuffled priorities.
+
+Four fills check the refill. Each comes from one bucket pair whose rules share
+their fingerprint, and way 0 of one bucket is then deleted 24 times, so that
+it refills from stash entries 0 to 23 in turn. Two fills refill table A
+(rows 0x66 and 0x99) and two table B (rows 0xAC and 0x53, with ``b1`` 0x3C
+and 0xC3). In each table ``b1`` and the low 24 fingerprint bits are all zeros
+in one fill and all ones in the other. Every delete runs while headers claim
+the 20 edges after its probe read. A delete in a way then waits for the next
+free edge, whereas a delete that finds its rule still in the stash ends at
+once, so the ``STATUS`` polls show whether the refill took the right entry.
+
+The last fill checks table full. A pair of distinct rules walks until slots 0
+to 15 are used, and one key at sixteen priorities, whose eight highest end in
+the stash, fills slots 16 to 23. With the stash full, an update of a way, an
+update of every stash entry, an add with a free way in table A and one with a
+free way only in table B are taken, and an add that needs a walk is refused
+with nothing written. Eight deletes in one table-B bucket then refill it from
+stash entries 0 to 7 in turn, and the refused add walks in. Finally the single
+key is looked up and its highest-priority rule deleted, sixteen times, so that
+the stash winner is chosen among up to eight stash hits and then the way
+winner among up to eight ways.
+
+The rule, stash and failed-add counters are read while every command runs.
+The last walk into the stash, the add with a free way only in table B and the
+refused add are each followed by reads of the counter that they change in
+every ring cycle, from the ``COMMAND`` write until 12 ring cycles after the
+core is idle, which fixes the ring edge at which the mirror takes the new
+count.
 
 4.5 walk_bursts
 ---------------
@@ -228,7 +248,11 @@ after the release, since the first snapshot after a core reset is taken at its
 e3.
 The reset pin then falls at each of the 25 core cycles after a ``COMMAND``
 write, with the last answered and the first lost header around the fall and
-headers at e2 (ignored) and e3 (answered) of the release. A second reset
+headers at e2 (ignored) and e3 (answered) of the release. Seven more resets
+take effect one to seven core edges after the core raises its mirror
+acknowledge, each over one rule in the table, with ``RULE_COUNT`` read in
+every ring cycle. In some of them the ring copies the snapshot after the reset
+edge, and it must still read the count taken before the reset. A second reset
 falls during a clear.
 
 4.8 ring_reset
@@ -312,10 +336,8 @@ following one.
 
 * A stash entry changed at the edge t+4 of a lookup (metadata update, delete,
   or the end of a walk) is seen by that lookup as it stood before the edge,
-  following the snapshot rule of the specification (section 5.2). The row
-  "lookup and a metadata update" of the interface document says "at or after
-  it the new", which applies unchanged to bank updates, because a bank update
-  never falls on a lookup's edge.
+  following the snapshot rule of the specification (section 5.2) and the row
+  "lookup and a metadata update" of the interface document.
 * A ``COMMAND`` write with operation 0 while a command is pending is answered
   pending (1), not bad op.
 * A ``CONTROL`` write in A0 is acknowledged ok (0) and reads back 0.
@@ -328,11 +350,76 @@ following one.
 * The stash count, like the other counters, reads 0 from the edge at which a
   core reset takes effect.
 
-7 Status
+7 Mutants
+=========
+
+The mutant check of the sign-off command was run on the RTL at stash depth 24
+with three draws (seeds 1, 2 and 3). Each draw takes 30 mutants over all
+modules and 20 in control logic, and the bars are 26 and 14 caught.
+
+====== ============ ============== ========================================
+Seed   All modules  Control logic  Survivor
+====== ============ ============== ========================================
+1      30 of 30     19 of 20       ``insert_engine.v:299``
+2      30 of 30     19 of 20       ``stash.v:117``
+3      30 of 30     19 of 20       ``insert_engine.v:134``
+====== ============ ============== ========================================
+
+The survivors seen so far, with their verdicts, are listed below. Line numbers
+are those of the current RTL. A survivor is answered by a test, never by a
+change to the design.
+
+======================== ================================== ===============================================
+Place                    Change                             Verdict
+======================== ================================== ===============================================
+``stash.v:101``          ``b1`` bit 7 of slot 6 stuck at 0  caught by fill, whose refill rounds take every
+                         in the table-B row compare         slot into table B with every ``b1`` bit at 0
+                                                            and at 1
+``sram_key_bank.v:17``   address bit 4 of ``key_b3`` stuck  caught by workload, whose full bucket pairs
+                         at 1 at the macro                  alias under any address bit of any bank
+``insert_engine.v:618``  slot 6 of the stash update select  caught by fill, which updates every entry of a
+                         stuck at 0                         full stash and looks each one up
+``priority_select.v:43`` one ``ahead`` term of the stash    caught by fill, whose winner rounds make every
+                         winner select inverted             pair of slots meet with either slot ahead
+``ring_interface.v:219`` ``mirror_ack_sync`` inverted in    caught by fill and random, which read a
+                         ``mirror_load``                    changing counter in every ring cycle
+``command_link.v:63``    ``reset`` stuck at 0 in            caught by core_reset, whose resets fall just
+                         ``snapshot_load``                  after a mirror acknowledge
+``insert_engine.v:299``  ``~in_stash`` stuck at 1 in        equivalent, see below
+                         ``add_update``
+``stash.v:117``          ``reset`` stuck at 0 in the stash  equivalent for resets of the minimum length,
+                         count clear                        see below
+``insert_engine.v:134``  ``~operation[0]`` stuck at 1 in    equivalent, see below
+                         ``operation_delete``
+======================== ================================== ===============================================
+
+The three survivors that no input can show are equivalent for the following
+reasons.
+
+* ``add_update`` differs only when an add finds its identity both in the
+  stash and in a way. The stash match and the way match compare the same
+  identity, ``b1`` included, because a way's row implies its ``b1``. Only
+  the engine writes the banks and the stash, and it runs one command at a
+  time, so nothing moves between the probe read and the decision. One
+  identity is never stored twice, so both matches are never set together.
+* The stash count is cleared by ``reset | clear_edge``. A core reset sets the
+  engine's clearing flag at its first edge, so ``clear_edge`` is high from the
+  second edge on and clears the count as well. The snapshot is not loaded
+  while the reset is asserted, and a reset of the minimum length of 40 ns
+  lasts 32 core edges, so the count is zero before any snapshot can take it.
+  Only a reset of one edge, below the specified minimum, would show the
+  mutant.
+* ``operation_delete`` is read only together with the engine's decide state.
+  That state follows a probe read, which a clear never makes, and the
+  operation copy is loaded only when the engine is idle. The operation is
+  therefore never 3 while the engine decides, and ``operation[1]`` alone
+  selects the delete in every reachable state.
+
+8 Status
 ========
 
-All twelve runs pass on the RTL under Verilator 5.046 in about one second
-together, also when every register and memory starts from random values or
-from all ones. The sign-off checks of design, bench, coverage and mutants pass
-on the RTL. The runs on the synthesized and final netlists have not been made
-yet.
+All twelve runs pass on the RTL at stash depth 24 under Verilator 5.046 in
+about two seconds together, also when every register and memory starts from
+random values or from all ones. The sign-off checks of design, bench, coverage
+(100% of lines and branches) and mutants pass on the RTL. The runs on the
+synthesized and final netlists have not been made yet.

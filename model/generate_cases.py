@@ -124,6 +124,18 @@ def predict(run, kind, cycles):
     return None, twin
 
 
+def next_mirror_ack(run, least):
+    """Core edge, not before least, at which the core raises its mirror acknowledge."""
+    twin = run.sim.fork()
+    while True:
+        cycle = twin.core_cycle
+        before = twin.core.mirror_ack
+        twin.run_core(1)
+        if cycle >= least and twin.core.mirror_ack and not before:
+            return cycle
+        check(cycle < least + 200, "no mirror exchange ahead")
+
+
 def align_command(run, phase):
     """Pad the ring so that the next COMMAND write lands on a ring cycle = phase mod 5."""
     sim = run.sim
@@ -435,22 +447,176 @@ def run_commands():
 # 4 Table full
 # =============================================================================
 
-def stash_ladder(run, row, fold_value):
-    """Sixteen rules of one key whose eight highest priorities end in the stash.
+PRIORITY_LEVELS = 16
+SLOT_BLOCK = PRIORITY_LEVELS // 2
+
+
+def free_ways(core, row, fold_value):
+    return (core.table[fm.TABLE_A][row].count(None)
+            + core.table[fm.TABLE_B][row ^ fold_value].count(None))
+
+
+def slot_blocks():
+    """Stash slots in blocks of eight, so that two blocks fit the priorities of one key."""
+    return [list(range(first, min(first + SLOT_BLOCK, fm.STASH_DEPTH)))
+            for first in range(0, fm.STASH_DEPTH, SLOT_BLOCK)]
+
+
+def ranked(slots, rising, rng):
+    """Priorities of one key's slots: rising or falling with the slot, or shuffled."""
+    if len(slots) == PRIORITY_LEVELS:
+        levels = list(range(PRIORITY_LEVELS))
+    else:
+        levels = sorted(rng.sample(range(PRIORITY_LEVELS), len(slots)))
+    if rising is None:
+        rng.shuffle(levels)
+    elif not rising:
+        levels.reverse()
+    return dict(zip(slots, levels))
+
+
+def winner_rounds(rng):
+    """Slot groups of one key each, with their priorities, one list per stash fill.
+
+    Deleting a key from the top makes every pair of its slots meet once in
+    the stash winner select, the higher priority winning. Every pair of slot
+    blocks therefore shares a key in two fills, with priorities rising with
+    the slot in one and falling in the other.
+    """
+    blocks = slot_blocks()
+    if len(blocks) <= 2:
+        slots = [slot for block in blocks for slot in block]
+        return [[ranked(slots, rising, rng)] for rising in (True, False, None)]
+    rounds = []
+    for first in range(len(blocks)):
+        for second in range(first + 1, len(blocks)):
+            rest = [block for index, block in enumerate(blocks) if index not in (first, second)]
+            for rising in (True, False):
+                groups = [ranked(blocks[first] + blocks[second], rising, rng)]
+                for index in range(0, len(rest), 2):
+                    groups.append(ranked(sum(rest[index:index + 2], []), None, rng))
+                rounds.append(groups)
+    return rounds
+
+
+def stash_of_keys(run, row, fold_value, groups):
+    """Fill the stash from one empty bucket pair, one key for each group of slots.
+
+    The pair takes eight rules in its ways, and every further add walks and
+    parks one rule. The walks depend only on the pair and the pointer, so the
+    adds are planned first, and the rules that end in a slot are then given
+    the key and priority of that slot. Each key is then looked up and deleted
+    from the top.
+    """
+    rng = run.rng
+    core = run.sim.core
+    check(core.stash_count() == 0, "stash not empty")
+    check(free_ways(core, row, fold_value) == 2 * fm.WAYS, "bucket pair 0x%02X in use" % row)
+    rules = closed_pair(run, row, fold_value, 2 * fm.WAYS + fm.STASH_DEPTH)
+    shadow = Shadow(core)
+    for rule in rules:
+        shadow.add(rule)
+    slot_of = {fm.identity(entry): slot for slot, entry in enumerate(shadow.stash)}
+    keys = [run.chosen_rule(row, fold_value) for _ in groups]
+    owner = {}
+    for key, group in zip(keys, groups):
+        for slot, prio in group.items():
+            owner[slot] = key._replace(prio=prio)
+    check(sorted(owner) == list(range(fm.STASH_DEPTH)), "slot groups do not cover the stash")
+    labelled = []
+    for rule in rules:
+        slot = slot_of.get(fm.identity(rule))
+        if slot is None:
+            labelled.append(rule)
+        else:
+            labelled.append(owner[slot]._replace(meta=rng.getrandbits(32)))
+    load(run, labelled)
+    for slot, entry in enumerate(core.stash):
+        check(entry is not None and entry[:4] == owner[slot][:4] and entry.prio == owner[slot].prio,
+              "stash slot %d not of its key" % slot)
+
+    for key, group in zip(keys, groups):
+        for prio in sorted(group.values(), reverse=True):
+            rule = next(entry for entry in core.stash
+                        if entry is not None and entry[:4] == key[:4] and entry.prio == prio)
+            output = run.sweep([key])[0]
+            check(output.hit and output.prio == prio and output.meta == rule.meta,
+                  "stash lookup at priority %d" % prio)
+            run.delete(rule, fm.RESULT_DELETED)
+        check(not run.sweep([key])[0].hit, "stash key still hits")
+
+
+def patterned_pair(run, row, fold_value, count, ones):
+    """Rules of one bucket pair sharing a fingerprint whose low 24 bits are all ones or all zeros."""
+    rng = run.rng
+    low = 0xFFFFFF if ones else 0
+    fp = low | ((fold_value ^ fm.fold(low)) << 24)
+    check(fm.fold(fp) == fold_value, "fingerprint pattern")
+    rules = [Rule(rng.getrandbits(12), rng.getrandbits(8), fp, row, rng.randrange(16),
+                  rng.getrandbits(32)) for _ in range(count)]
+    check(len(set(rule[:2] for rule in rules)) == count, "patterned rules collide")
+    return rules
+
+
+CLAIM_RUN = 20
+
+
+def delete_past_claims(run, rule, traffic):
+    """Delete a rule in a way while lookups claim the edges after the probe read.
+
+    The probe read takes a free edge and the decision falls two edges later,
+    inside a run of claimed edges. A delete in a way must wait for the next
+    free edge, while a delete in the stash would end at once, so the STATUS
+    polls show where the rule was found.
+    """
+    rng = run.rng
+    run.wait_idle()
+    run.issue(fm.OP_DELETE, rule)
+    read, _twin = predict(run, "read", 40)
+    check(read is not None and read - 3 >= run.sim.core_cycle, "probe read too close")
+    for cycle in range(read - 3, read - 3 + CLAIM_RUN):
+        run.sim.schedule_beat(cycle, run.header_beat(rng.choice(traffic)))
+    word = run.wait_idle()
+    check(word >> 4 & 0xF == fm.RESULT_DELETED, "delete between claims")
+    run.sim.run_core(max(0, read + CLAIM_RUN + 12 - run.sim.core_cycle))
+    refills = find_events(run, "refill", read, read + CLAIM_RUN + 2)
+    check(len(refills) == 1 and refills[0][0] == read + CLAIM_RUN + 1,
+          "refill not held by the claims")
+    return refills[0][1][4]
+
+
+def refill_every_slot(run, row, fold_value, table, ones):
+    """Fill the stash from one empty bucket pair, then delete way 0 of one
+    table again and again, so that it refills from every stash entry in turn."""
+    core = run.sim.core
+    check(core.stash_count() == 0, "stash not empty")
+    check(free_ways(core, row, fold_value) == 2 * fm.WAYS, "bucket pair 0x%02X in use" % row)
+    rules = patterned_pair(run, row, fold_value, 2 * fm.WAYS + fm.STASH_DEPTH, ones)
+    load(run, rules)
+    check(core.stash_count() == fm.STASH_DEPTH, "stash not filled")
+    freed_row = row if table == fm.TABLE_A else row ^ fold_value
+    for index in range(fm.STASH_DEPTH):
+        slot = delete_past_claims(run, core.table[table][freed_row][0], rules)
+        check(slot == index, "refill from entry %d, expected %d" % (slot, index))
+
+
+def stash_ladder(run, row, fold_value, parked_count):
+    """One key at 8 + parked_count priorities, the highest parked_count of them in the stash.
 
     A walk does not depend on priority, so the adds are planned first and the
     priorities given afterwards by where each rule comes to rest.
     """
     rng = run.rng
+    count = 2 * fm.WAYS + parked_count
     key = run.chosen_rule(row, fold_value)
-    rules = [key._replace(prio=prio, meta=rng.getrandbits(32)) for prio in range(16)]
+    rules = [key._replace(prio=prio, meta=rng.getrandbits(32)) for prio in range(count)]
     shadow = Shadow(run.sim.core)
     for rule in rules:
         shadow.add(rule)
     parked = [entry.prio for entry in shadow.stash if entry is not None and entry in rules]
-    check(len(parked) == 8, "ladder parks %d rules" % len(parked))
-    high = iter(range(8, 16))
-    low = iter(range(8))
+    check(len(parked) == parked_count, "ladder parks %d rules" % len(parked))
+    high = iter(range(2 * fm.WAYS, count))
+    low = iter(range(2 * fm.WAYS))
     order = {}
     for rule in rules:
         order[rule.prio] = next(high) if rule.prio in parked else next(low)
@@ -459,57 +625,18 @@ def stash_ladder(run, row, fold_value):
     return rules
 
 
-def stash_of_one_key(run, row, fold_value, order):
-    """Sixteen rules of one key that fill the stash, with priority order[slot].
-
-    Twenty-four rules share one bucket pair: eight fill its ways and sixteen
-    walks park one rule each. The walks depend only on the bucket pair and the
-    pointer, so the adds are planned first, and the rules that end in the
-    stash are then made one key with the priority given for their slot.
-    Deleting from the top makes the slots meet in the stash winner select.
-    """
-    rng = run.rng
-    core = run.sim.core
-    check(core.stash_count() == 0, "stash not empty")
-    rules = closed_pair(run, row, fold_value, 24)
-    shadow = Shadow(core)
-    for rule in rules:
-        shadow.add(rule)
-    slot_of = {fm.identity(entry): slot for slot, entry in enumerate(shadow.stash)}
-    key = run.chosen_rule(row, fold_value)
-    labelled = []
-    for rule in rules:
-        slot = slot_of.get(fm.identity(rule))
-        if slot is None:
-            labelled.append(rule)
-        else:
-            labelled.append(key._replace(prio=order[slot], meta=rng.getrandbits(32)))
-    load(run, labelled)
-    for slot, entry in enumerate(core.stash):
-        check(entry is not None and entry[:4] == key[:4], "stash slot %d not of the key" % slot)
-
-    for prio in range(15, -1, -1):
-        rule = next(entry for entry in core.stash if entry is not None and entry.prio == prio)
-        output = run.sweep([key])[0]
-        check(output.hit and output.prio == prio and output.meta == rule.meta,
-              "stash lookup at priority %d" % prio)
-        run.delete(rule, fm.RESULT_DELETED)
-    check(not run.sweep([key])[0].hit, "stash key still hits")
-
-
-def refill_every_slot(run, row, fold_value, table):
-    """Sixteen walks fill the stash from one bucket pair, then sixteen deletes
-    of way 0 of one table refill it from stash entries 0 to 15 in turn."""
-    core = run.sim.core
-    check(core.stash_count() == 0, "stash not empty")
-    load(run, closed_pair(run, row, fold_value, 16))
-    check(core.stash_count() == fm.STASH_DEPTH, "stash not filled")
-    freed_row = row if table == fm.TABLE_A else row ^ fold_value
-    for index in range(fm.STASH_DEPTH):
-        begin = run.sim.core_cycle
-        run.delete(core.table[table][freed_row][0], fm.RESULT_DELETED)
-        refills = find_events(run, "refill", begin)
-        check(len(refills) == 1 and refills[0][1][4] == index, "refill from entry %d" % index)
+def command_watching(run, op, rule, offset, expect, tail=12):
+    """A command with one mirrored counter read in every ring cycle until
+    tail ring cycles after the core is idle, which covers two mirror exchanges."""
+    sim = run.sim
+    run.wait_idle()
+    run.issue(op, rule)
+    while sim.ring.pending():
+        run.read(offset)
+    for _ in range(tail):
+        run.read(offset)
+    word = run.wait_idle()
+    check(word >> 4 & 0xF == expect, "%s: watched command gave %d" % (run.name, word >> 4 & 0xF))
 
 
 def run_fill():
@@ -518,53 +645,67 @@ def run_fill():
     run.watch = COMMAND_COUNTERS
     rng = run.rng
     core = run.sim.core
+    depth = fm.STASH_DEPTH
     load(run, [run.natural_rule() for _ in range(12)])
 
-    # the stash winner among up to sixteen hits: later slots winning, earlier
-    # slots winning, then a shuffled order
-    stash_of_one_key(run, 0x3B, 0x24, list(range(16)))
-    stash_of_one_key(run, 0x5C, 0x24, list(range(15, -1, -1)))
-    stash_of_one_key(run, 0x6D, 0x24, rng.sample(range(16), 16))
+    # the stash winner among up to sixteen hits of one key, every pair of
+    # slots meeting with either slot ahead
+    rows = [0x3B, 0x5C, 0x6D, 0x4E, 0x2F, 0x71, 0x13, 0x35]
+    rounds = winner_rounds(rng)
+    check(len(rounds) <= len(rows), "too few bucket pairs for the winner rounds")
+    for row, groups in zip(rows, rounds):
+        stash_of_keys(run, row, 0x24, groups)
 
-    # refills from every stash entry, into table A and into table B
-    refill_every_slot(run, 0x3B, 0x24, fm.TABLE_A)
-    refill_every_slot(run, 0x5C, 0x24, fm.TABLE_B)
+    # refills from every stash entry into each table, with every b1 and
+    # fingerprint bit at 0 in one round and at 1 in another
+    refill_every_slot(run, 0x66, 0x36, fm.TABLE_A, False)
+    refill_every_slot(run, 0x99, 0x36, fm.TABLE_A, True)
+    refill_every_slot(run, 0x3C, 0x90, fm.TABLE_B, False)
+    refill_every_slot(run, 0xC3, 0x90, fm.TABLE_B, True)
     verify_all(run)
     base_rules = len(core.reference)
 
-    # a pair of distinct rules, then one key at all 16 priorities, each pair
-    # parking eight rules in the stash
+    # a pair of distinct rules, then one key at several priorities, walked
+    # until the stash is full
     row_a, fold_a = 0xA1, 0x0F
     row_b, fold_b = 0x9C, 0x41
-    load(run, closed_pair(run, row_a, fold_a, 16))
-    ladder = stash_ladder(run, row_b, fold_b)
-    check(core.stash_count() == fm.STASH_DEPTH, "stash not full")
+    ladder_parked = min(8, depth // 2)
+    distinct_parked = depth - ladder_parked
+    pair_a = closed_pair(run, row_a, fold_a, 2 * fm.WAYS + distinct_parked)
+    load(run, pair_a[:-1])
+    command_watching(run, fm.OP_ADD, pair_a[-1], fm.REG_STASH_COUNT, fm.RESULT_ADDED)
+    ladder = stash_ladder(run, row_b, fold_b, ladder_parked)
+    check(core.stash_count() == depth, "stash not full")
     verify_all(run)
-    run.check_counters(rules=base_rules + 32, stash=16, failed=0)
+    added = len(pair_a) + len(ladder)
+    run.check_counters(rules=base_rules + added, stash=depth, failed=0)
 
     # with a full stash: updates of a way and of every stash entry, an add with
     # a free way in A and one with a free way only in B are taken
     in_way = core.table[fm.TABLE_A][row_a][3]
     run.add(in_way._replace(meta=rng.getrandbits(32)), fm.RESULT_UPDATED)
-    for index in range(fm.STASH_DEPTH):
+    for index in range(depth):
         parked = core.stash[index]
         run.add(parked._replace(meta=rng.getrandbits(32)), fm.RESULT_UPDATED)
     run.add(run.natural_rule(), fm.RESULT_ADDED)
-    run.add(run.chosen_rule(row_a, 0x70), fm.RESULT_ADDED)
+    command_watching(run, fm.OP_ADD, run.chosen_rule(row_a, 0x70), fm.REG_RULE_COUNT,
+                     fm.RESULT_ADDED)
 
     # an add that needs a walk is refused and writes nothing
     refused = run.chosen_rule(row_a, fold_a)
     before = dict(core.where)
     snapshot = sorted(stored_rules(core), key=fm.identity)
-    run.add(refused, fm.RESULT_TABLE_FULL)
+    planned = plan_add(core, refused)[0]
+    check(planned == fm.RESULT_TABLE_FULL, "refused add not planned as table full")
+    command_watching(run, fm.OP_ADD, refused, fm.REG_FAILED_ADD_COUNT, fm.RESULT_TABLE_FULL)
     check(core.where == before, "table changed on a refused add")
     check(sorted(stored_rules(core), key=fm.identity) == snapshot, "metadata changed")
     verify_all(run)
     check(not run.sweep([refused])[0].hit, "refused rule hits")
-    run.check_counters(rules=base_rules + 34, stash=16, failed=1)
+    run.check_counters(rules=base_rules + added + 2, stash=depth, failed=1)
 
-    # deletes in B[row_a ^ fold_a] refill from stash entries 0 to 7 in turn
-    for index in range(8):
+    # deletes in B[row_a ^ fold_a] refill from the first stash entries in turn
+    for index in range(min(8, distinct_parked)):
         begin = run.sim.core_cycle
         run.delete(core.table[fm.TABLE_B][row_a ^ fold_a][index % 4], fm.RESULT_DELETED)
         refills = find_events(run, "refill", begin)
@@ -575,13 +716,14 @@ def run_fill():
     run.add(refused, fm.RESULT_ADDED)
     run.add(run.chosen_rule(row_a, fold_a), fm.RESULT_ADDED)
 
-    # one key at 16 priorities, the eight highest in the stash: delete from the
-    # top, and each lookup gives the next, first from the stash, then the ways
+    # one key at every ladder priority, the highest in the stash: delete from
+    # the top, and each lookup gives the next, first from the stash, then the ways
     key = ladder[0]
-    for prio in range(15, -1, -1):
+    for prio in range(len(ladder) - 1, -1, -1):
         rule = next(rule for rule in ladder if rule.prio == prio)
         place = core.where[fm.identity(rule)]
-        check((place[0] == "stash") == (prio >= 8), "ladder rule %d in the wrong place" % prio)
+        check((place[0] == "stash") == (prio >= 2 * fm.WAYS),
+              "ladder rule %d in the wrong place" % prio)
         output = run.sweep([key])[0]
         check(output.hit and output.prio == prio and output.meta == core._get(place).meta,
               "ladder lookup at priority %d" % prio)
@@ -815,6 +957,21 @@ def run_core_reset():
         run.sim.run_core(10)
         run.sweep([rule])
     run.check_counters(stash=0)
+
+    # reset taking effect one to seven edges after the core raises its mirror
+    # acknowledge, with RULE_COUNT read in every ring cycle: a ring that
+    # copies the snapshot after the reset edge still gets the one taken before
+    for delay in range(1, 8):
+        run.wait_core_ready()
+        run.wait_idle()
+        run.add(run.natural_rule(), fm.RESULT_ADDED)
+        ack_edge = next_mirror_ack(run, run.sim.core_cycle + 4)
+        fall = ack_edge + delay - 2
+        run.core_reset_at(fall)
+        while run.sim.core_cycle < fall + 32 + 40:
+            run.read(fm.REG_RULE_COUNT)
+    run.wait_core_ready()
+    run.check_counters(rules=0, stash=0)
 
     # reset again in the middle of the clear that follows a reset
     run.wait_core_ready()

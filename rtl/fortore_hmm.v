@@ -127,7 +127,11 @@ module fortore_hmm (
     wire [31:0] hit_count;
     wire [31:0] failed_add_count;
 
-    table_core u_core (
+    // Stash depth 24, the top of the accepted range, comes nearest the
+    // planned cell count; it sets the load at which adds fail.
+    table_core #(
+        .STASH_DEPTH (24)
+    ) u_core (
         .clk              (clk_core),
         .reset            (core_reset),
         .scan_en          (scan_en),

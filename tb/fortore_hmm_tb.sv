@@ -10,8 +10,8 @@ module fortore_hmm_tb;
     // Case memories
     // ------------------------------------------------------------------------
 
-    localparam int CORE_DEPTH   = 32768;
-    localparam int RING_DEPTH   = 8192;
+    localparam int CORE_DEPTH   = 131072;
+    localparam int RING_DEPTH   = 32768;
     localparam int BEAT_DEPTH   = 4096;
     localparam int INFO_DEPTH   = 16;
     localparam int REPORT_LIMIT = 12;
