@@ -1,0 +1,110 @@
+###############################################################################
+# Makefile  Implementation stages of fortore_hmm
+###############################################################################
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
+
+RTL_FILES := $(abspath $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v))))
+RESULTS   := $(WORK_HOME)/results/asap7/fortore_hmm/base
+STAMPS    := $(WORK_HOME)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan twin, and RVT is loaded only for the port
+# driver named in the constraints.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(WORK_HOME) \
+         NUM_CORES=$(NUM_CORES) \
+         VERILOG_FILES="$(RTL_FILES)" \
+         DONT_USE_CELLS="$(DONT_USE)"
+
+#==============================================================================
+# Stage inputs
+#==============================================================================
+synth_inputs     = $(RTL_FILES) constraints/fortore_hmm_flow.sdc
+floorplan_inputs = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+                   flow/macro_keepout.tcl flow/tapcell.tcl flow/pdn.tcl \
+                   flow/parasitics.tcl
+place_inputs     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+cts_inputs       = flow/cts_setup.tcl flow/cts_repair.tcl
+route_inputs     =
+finish_inputs    =
+
+# Settings in flow/config.mk count for their own stage and every later one.
+synth_settings     = 1,/^\# Floorplan/
+floorplan_settings = 1,/^\# Placement/
+place_settings     = 1,/^\# Clock tree/
+cts_settings       = 1,$$
+route_settings     = 1,$$
+finish_settings    = 1,$$
+
+#==============================================================================
+# Stages
+#==============================================================================
+.PHONY: synth floorplan place cts route finish check-floorplan
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+finish:    $(STAMPS)/finish.done
+
+# A stage's fingerprint file is rewritten only when the content of its inputs
+# or settings changes, so make reruns exactly those stages and the ones after.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $($*_inputs)) /dev/null; sed -n '$($*_settings)p' flow/config.mk; \
+	   echo '$(DONT_USE) $(NUM_CORES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sha
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	touch $@
+
+#==============================================================================
+# Checks
+#==============================================================================
+check-floorplan: $(STAMPS)/place.done
+	CHECK_DB=$(RESULTS)/3_place.odb \
+	CHECK_SYNTH=$(RESULTS)/1_synth.odb \
+	CHECK_CONFIG=flow/config.mk \
+	openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+.PHONY: FORCE
+FORCE:
+
+#==============================================================================
+# Verification, continuous integration and the project's own checks
+#==============================================================================
+include mk/verify.mk
+include mk/signoff_scripts.mk

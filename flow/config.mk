@@ -1,0 +1,111 @@
+###############################################################################
+# config.mk  OpenROAD-flow-scripts settings for fortore_hmm
+###############################################################################
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME     = fortore_hmm
+export DESIGN_NICKNAME = fortore_hmm
+export PLATFORM        = asap7
+
+#==============================================================================
+# Sources and constraints
+#==============================================================================
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE       = $(PROJECT_DIR)/constraints/fortore_hmm_flow.sdc
+
+# Hooks read the constraints again once the clock tree exists.
+export FLOW_SDC_FILE  = $(SDC_FILE)
+
+export KEY_BANK_MACRO    = fakeram_256x64
+export RESULT_BANK_MACRO = fakeram7_256x32
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(KEY_BANK_MACRO).lef \
+                         $(PLATFORM_DIR)/lef/$(RESULT_BANK_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(KEY_BANK_MACRO).lib \
+                         $(PLATFORM_DIR)/lib/NLDM/$(RESULT_BANK_MACRO).lib
+
+#==============================================================================
+# Libraries and corners
+#==============================================================================
+# LVT comes first, so it carries the flops, ties and fill. RVT is loaded only
+# so that the port driver named in the constraints resolves; the Makefile
+# bars its cells. Synthesis maps at the slow corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+#==============================================================================
+# Routing layers
+#==============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export POWER_STRAP_LAYERS    = M8 M9
+
+#==============================================================================
+# Synthesis
+#==============================================================================
+# The stock adder map is slow at 800 MHz on this kit, so adders are left to
+# ABC, which maps once with its delay script (synth's own pass is skipped).
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_HIERARCHICAL     = 0
+
+#==============================================================================
+# Floorplan
+#==============================================================================
+export START_UTILIZATION = 50
+export OUTLINE_ASPECT    = 1.6
+export DIE_MARGIN        = 2.16
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export BANK_CHANNEL         = 10.0
+export MACRO_PLACE_HALO     = 2.0 2.0
+export MACRO_ROWS_HALO_X    = 2.0
+export MACRO_ROWS_HALO_Y    = 2.0
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_keepout.tcl
+
+export TAPCELL_TCL   = $(FLOW_DIR)/tapcell.tcl
+export ROW_MIN_WIDTH = 14.0
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+#==============================================================================
+# Placement
+#==============================================================================
+export PLACE_DENSITY        = 0.62
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+#==============================================================================
+# Clock tree
+#==============================================================================
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree is built at the slow corner, the first of CORNERS. Levels are
+# balanced across the clock gates, so gated port registers (the header input)
+# land near the mean arrival that the port budgets count from.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -balance_levels -buf_list BUFx12_ASAP7_75t_L

@@ -1,0 +1,14 @@
+###############################################################################
+# parasitics.tcl  Wire and layer RC for estimates
+###############################################################################
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis; take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+
+# The platform's clock estimate (51 ohm/um) is far above M5, where the tree
+# is routed.
+set_wire_rc -clock -layer M5

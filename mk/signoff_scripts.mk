@@ -1,0 +1,57 @@
+###############################################################################
+# signoff_scripts.mk  Project checks beside the signoff command
+###############################################################################
+
+FLOW_HOME       ?= /opt/orfs/flow
+SCRIPTS_RESULTS ?= $(CURDIR)/build/flow/results/asap7/fortore_hmm/base
+SCRIPTS_DB      ?= $(SCRIPTS_RESULTS)/6_final.odb
+SCRIPTS_CHAINS  ?= $(SCRIPTS_RESULTS)/scan_chains.tsv
+SCRIPTS_RUN     ?= $(CURDIR)/build/scripts
+
+OPENROAD_SCRIPT = openroad -exit -no_splash -no_init
+
+# Runs a command into its log, shows the log and keeps the exit status.
+logged = mkdir -p $(SCRIPTS_RUN); { $(1); } > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+# Passes only when the command exits 1 and its log shows the expected failure.
+refused = mkdir -p $(SCRIPTS_RUN); { $(1); } > $(2) 2>&1; status=$$?; cat $(2); \
+          if [ $$status -eq 1 ] && grep -q -F -- '$(3)' $(2); then echo "failed as expected: $(notdir $(2))"; \
+          else echo "expected exit 1 and '$(3)' in $(2), got exit $$status"; exit 1; fi
+
+.PHONY: signoff-scripts signoff-scripts-negative
+.PHONY: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps
+
+signoff-scripts: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps
+
+#==============================================================================
+# Checks on the final layout
+#==============================================================================
+scan-shift-sim:
+	@$(call logged,python3 scripts/scan_shift_sim.py --odb $(SCRIPTS_DB) \
+	  --chains $(SCRIPTS_CHAINS),$(SCRIPTS_RUN)/scan_shift_sim.log)
+
+reset-xcheck:
+	@$(call logged,python3 scripts/reset_xcheck.py --odb $(SCRIPTS_DB),$(SCRIPTS_RUN)/reset_xcheck.log)
+
+vt-mix:
+	@$(call logged,VT_MIX_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl,$(SCRIPTS_RUN)/vt_mix.log)
+
+clock-report:
+	@$(call logged,CLOCK_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/clock_report.tcl,$(SCRIPTS_RUN)/clock_report.log)
+
+macro-straps:
+	@$(call logged,STRAPS_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/macro_straps.tcl,$(SCRIPTS_RUN)/macro_straps.log)
+
+#==============================================================================
+# Negative tests, each expected to fail
+#==============================================================================
+signoff-scripts-negative:
+	@$(call refused,python3 scripts/scan_shift_sim.py --odb $(SCRIPTS_DB) \
+	  --chains $(SCRIPTS_CHAINS) --fault swap,$(SCRIPTS_RUN)/scan_shift_swap.log,MISMATCH flop chain 0)
+	@$(call refused,python3 scripts/scan_shift_sim.py --odb $(SCRIPTS_DB) \
+	  --chains $(SCRIPTS_CHAINS) --fault cut,$(SCRIPTS_RUN)/scan_shift_cut.log,MISMATCH scan_out[0])
+	@$(call refused,python3 scripts/reset_xcheck.py --fault,$(SCRIPTS_RUN)/reset_xcheck_fault.log,UNKNOWN res_out_valid)
+	@$(call refused,VT_MIX_DB=tests/cases/vt_mix_slvt_heavy.v VT_MIX_TOP=vt_mix_slvt_heavy \
+	  $(OPENROAD_SCRIPT) scripts/vt_mix.tcl,$(SCRIPTS_RUN)/vt_mix_slvt_heavy.log,VT_MIX FAIL  SLVT 60.0%)
+	@$(call refused,CLOCK_DB=$(SCRIPTS_DB) CLOCK_PORT_LIMIT=1 CLOCK_WORK=$(SCRIPTS_RUN)/clock_report_tight \
+	  $(OPENROAD_SCRIPT) scripts/clock_report.tcl,$(SCRIPTS_RUN)/clock_report_tight.log,port registers over 1)
