@@ -142,8 +142,14 @@ clear            S5
 random
 ================ ========================== ==========================================
 
-Case S6 concerns the B0 victim policy and is not covered, because the
-testbench verifies A0. Finding R4 and the physical findings R10 and R11 are
+Case S6 concerns the B0 victim policy, which is not built yet, so the A0
+testbench does not cover it. The B0 bench adds a run for it: with the policy
+enable set, full buckets whose priorities tie on ways away from the pointer
+(for example priorities 3, 7, 3 and 9 with the pointer at way 1, where way 2
+is the victim), ties that include the pointer's own way, and no tie at all,
+each checked by the lookups that follow the walk; and a toggle of the enable
+in every ring cycle of a stalled walk, which must keep the policy copied when
+the add was taken. Finding R4 and the physical findings R10 and R11 are
 covered by the flow and the sign-off runs.
 
 4.1 workload

@@ -43,7 +43,7 @@ Figure                       Value
 ===========================  =====================================
 Global route overflow        0 (22.6% of resources)
 Setup after global route     no violation (flow constraints)
-Hold after global route      -10.6 ps against a 5 ps margin
+Hold after global route      -10.6 ps against a 5 ps margin (-5.6)
 Detailed route violations    6,152 after the third iteration
 ===========================  =====================================
 

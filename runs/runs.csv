@@ -3,4 +3,4 @@ r03,place,func,24509,25344,4471,360.5,0,0.1,0,not run,r03_first_placement.rst
 r04-first-tree,cts,flow,24509,,,-149.8,-21602.7,-46.9,,not run,r04_clock_tree.rst
 r04,place,func,30759,31527,5387,310.2,0,0.2,0,not run,r04_clock_tree.rst
 r04,cts,func,30759,36716,5904,261.9,0,-0.3,,not run,r04_clock_tree.rst
-r05,route (stopped),flow,30759,36716,,no violation,,-5.6,0,6152,r05_first_route.rst
+r05,route (stopped),flow,30759,,,>0,0,-5.6,0,6152 in iteration 3,r05_first_route.rst

@@ -28,7 +28,7 @@ Liberty views and are estimates.
 | Core clock, SS with OCV | 1.25 ns | +262 ps worst setup after the clock tree (estimate) | flow r04 |
 | Displacement step slack | at least 150 ps | +483 ps after the clock tree (estimate) | flow r04 |
 | Hold, FF | met | -1.5 ps after the clock tree | flow r04 |
-| Outline | 1.6:1, west and east short | 204.8 x 128.0 um die | flow r04, `make check-floorplan` |
+| Outline | 1.6:1, west and east short | 211.7 x 132.3 um die, core 207.4 x 128.0 um | flow r04, `make check-floorplan` |
 | Starting utilization | 50% | 50.0% | flow r04 |
 | SLVT share | at most 35% of cells | 5.6% after the clock tree | flow r04 |
 | Placed cells | planned 51,000 (corrected to about 37,000) | 36,716 after the clock tree | flow r04 |
