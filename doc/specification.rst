@@ -144,8 +144,10 @@ south   scan_out             20     out   scan chain outputs
 ======= ==================== ====== ===== ===============================================
 
 The register-level behaviour at the ports is given in the interface
-document. Every output is defined in every cycle: an output register that has
-nothing to send holds all zeros.
+document. Every functional output is defined in every cycle: an output
+register that has nothing to send holds all zeros. ``scan_out`` is defined in
+``shift`` only; in ``func`` it shows the last flop of its chain, which can be
+a data register without reset.
 
 4 Hash
 ======

@@ -35,3 +35,21 @@ ci-flow: check-floorplan
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+#==============================================================================
+# Sign-off
+#==============================================================================
+.PHONY: signoff signoff-run
+
+# Rebuilds the level to GDS, then runs the signoff command and the project's
+# own checks; every part runs even when an earlier one fails.
+signoff: finish
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-negative || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/fortore_hmm

@@ -90,7 +90,9 @@ module reset_xcheck_tb;
 
     // A reset takes effect at the third edge after its pin falls and ends at
     // the third edge after it rises. From the first, the control outputs of
-    // the domain must be known; from the second, every output of the domain.
+    // the domain must be known; from the second, every output of the domain
+    // but scan_out, which shows its chain's last flop and is defined in shift
+    // mode only.
     integer core_edges = 0;
     integer ring_edges = 0;
     reg     core_control = 1'b0;
@@ -131,12 +133,10 @@ module reset_xcheck_tb;
             4 : port_name = "res_out_fingerprint";
             5 : port_name = "res_out_priority";
             6 : port_name = "res_out_metadata";
-            7 : port_name = "scan_out[17:0]";
             8 : port_name = "ring_out_valid";
             9 : port_name = "ring_out_cmd";
             10: port_name = "ring_out_addr";
             11: port_name = "ring_out_data";
-            12: port_name = "scan_out[19:18]";
         endcase
     endfunction
 
@@ -166,7 +166,6 @@ module reset_xcheck_tb;
             if (^res_out_fingerprint === 1'bx) report(4);
             if (^res_out_priority === 1'bx) report(5);
             if (^res_out_metadata === 1'bx) report(6);
-            if (^scan_out[17:0] === 1'bx) report(7);
         end
     end
 
@@ -182,7 +181,6 @@ module reset_xcheck_tb;
         if (ring_all) begin
             if (^ring_out_addr === 1'bx) report(10);
             if (^ring_out_data === 1'bx) report(11);
-            if (^scan_out[19:18] === 1'bx) report(12);
         end
     end
 
