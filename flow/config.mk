@@ -85,7 +85,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 #==============================================================================
 # Placement
 #==============================================================================
-export PLACE_DENSITY        = 0.62
+# The central band between the bank rows packed to 70% and more at 0.62,
+# while the flanks beside the bank rows stayed empty. A lower target and one
+# site of padding spread it and leave M1 and M2 room for pin access.
+export PLACE_DENSITY                      = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
@@ -93,7 +99,7 @@ export IO_PLACER_V          = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
@@ -109,3 +115,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # land near the mean arrival that the port budgets count from.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -balance_levels -buf_list BUFx12_ASAP7_75t_L
+
+#==============================================================================
+# Routing
+#==============================================================================
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

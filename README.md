@@ -11,41 +11,58 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 
 ![Placed layout](runs/fortore_hmm_placed.png)
 
-**Status: not signed off.** The design is placed and its clock tree is built;
-routing and the whole sign-off run are open (see below).
+**Status: not signed off.** The design is placed and its clock tree is
+built with timing met at the slow corner; detailed routing is converging but
+not closed, so there is no GDS and no whole sign-off run yet. Every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, all at commit
-`FIGURES_COMMIT`. Figures through the SRAM macros rest on their typical-only
+The RTL, model and bench figures come from commit `21df36d` (stash depth
+24); the flow figures of r04 from the flow of commit `e732d18`, and those of
+r06 from the flow of the commit that adds its record. Runs are listed in
+`runs/runs.csv`. Figures through the SRAM macros rest on their typical-only
 Liberty views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | bench `workload` (signoff bench check) |
-| Latency, every header | 8 cycles, fixed | 8 cycles in every run (min = max) | bench, all twelve runs |
+| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | bench `workload`, signoff bench and goals |
+| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | bench, all twelve runs |
 | Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | bench `step_rate` |
-| Core clock, SS with OCV | 1.25 ns | +262 ps worst setup after the clock tree (estimate) | flow r04 |
-| Displacement step slack | at least 150 ps | +483 ps after the clock tree (estimate) | flow r04 |
-| Hold, FF | met | -1.5 ps after the clock tree | flow r04 |
-| Outline | 1.6:1, west and east short | 211.7 x 132.3 um die, core 207.4 x 128.0 um | flow r04, `make check-floorplan` |
-| Starting utilization | 50% | 50.0% | flow r04 |
-| SLVT share | at most 35% of cells | 5.6% after the clock tree | flow r04 |
-| Placed cells | planned 51,000 (corrected to about 37,000) | 36,716 after the clock tree | flow r04 |
+| Bench coverage | 90% lines and branches | 100% | signoff coverage |
 | Bench mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (three draws) | signoff mutants |
-| Coverage | 90% lines and branches | 100% | signoff coverage |
+| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and clock-tree netlists | signoff gatesim on r04 |
+| Equivalence | netlist = synthesis = RTL | proved on the clock-tree netlist | signoff equiv, rtl on r04 |
+| Crossings | every crossing listed | 8 of 8 items | signoff crossings on r04 |
+| Core clock, SS with OCV | 1.25 ns | +262 ps worst setup after the tree (r04), +179 ps (r06) | flow r04, r06 |
+| Displacement step slack | at least 150 ps | +483 ps after the tree | flow r04 |
+| Hold, FF | met | -1.5 ps after the tree (r04), +4.4 ps (r06) | flow r04, r06 |
+| Outline | 1.6:1, west and east short | die 211.7 x 132.3 um, core 207.4 x 128.0 um | `make check-floorplan` |
+| Starting utilization | 50% | 50.0% | `make check-floorplan` |
+| SLVT share | at most 35% of cells | 5.6% after the tree | `scripts/vt_mix.tcl` on r04 |
+| Port registers | within 30 ps of the mean | within 24.5 ps (placement parasitics) | `scripts/clock_report.tcl` on r04 |
+| Clock-pin slew, TT | 60 ps | up to 136 ps (placement parasitics), open | `scripts/clock_report.tcl` on r04 |
+| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` on r04 |
+| Placed cells | planned 51,000, corrected to about 37,000 | 36,716 (r04), 38,485 (r06) after the tree | flow r04, r06 |
+| Detailed routing | no violation | 4 after the sixth iteration, still running | flow r06 |
 | Static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antenna | clean | not yet run | |
+
+The design is one flat level, so no flat-timing script across a hierarchy is
+needed.
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and bench; the RTL of every unit
-at full size; the constraints for `func` and `shift`; the flow through
-placement and clock tree, with the floorplan, power grid, pins and scan chains
-built by the project's own scripts.
+at full size; the constraints for `func` and `shift`; the flow through the
+clock tree, with the floorplan, power grid, pins and scan chains built by the
+project's own scripts; the project's own sign-off scripts.
 
-Open: routing, the whole sign-off run, and the B0 ECO. Every miss stands in
-`signoff/pending`.
+Open: detailed routing, GDS and the whole sign-off run, RTL freeze, the
+clock-pin slew at TT, and the B0 ECO. The power grid's M8 straps run over the
+two bank rows only, where the plan had them across the core (see
+`runs/r02_power_grid.rst`); M9 covers the core with a VDD and a VSS strap over
+every bank.
 
 ## Use
 
@@ -60,6 +77,7 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one flow stage each, in `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make signoff` | rebuilds to GDS, runs `signoff` and the project's own scripts with their negative runs |
 
 ## Layout of the repository
 
