@@ -12,14 +12,14 @@ and the banks that touch it, the power grid stays whole, and nets that leave
 the window are cut at its edge. The table below gives the router's count
 after each iteration.
 
-=============================================  ======  ======  ======  ========
-Window (x, y in um)                            0       1       2       3
-=============================================  ======  ======  ======  ========
-West, 2 to 40 by 40 to 92 (hash)               1,377   91      37      0
-Band, 50 to 100 by 40 to 92 (r05 settings)     4,098   1,148   948     stopped
-Band, layer derating of this run               2,755   652     365     7
-Band, single-column rail stacks on the grid    3,988   stopped
-=============================================  ======  ======  ======  ========
+=============================================  ========  ========  ========  ========
+Window (x, y in um)                            0         1         2         3
+=============================================  ========  ========  ========  ========
+West, 2 to 40 by 40 to 92 (hash)               1,377     91        37        0
+Band, 50 to 100 by 40 to 92 (r05 settings)     4,098     1,148     948       stopped
+Band, layer derating of this run               2,755     652       365       7
+Band, single-column rail stacks on the grid    3,988     stopped
+=============================================  ========  ========  ========  ========
 
 The west region is packed as tightly as the band and routes clean, so cell
 density alone does not explain the r05 run. The band window carries 40 um of
