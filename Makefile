@@ -89,6 +89,7 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 #==============================================================================

@@ -88,14 +88,26 @@ Route violations, iteration 0          23,796        13,357
 Route violations, iteration 1          6,665         1,861
 Route violations, iteration 2          6,152         1,075
 Route violations, iteration 3          stopped       26
-Route violations, iterations 4 to 6    --            5, 4, 4
+Route violations, iterations 4 to 7    --            5, 4, 4, 0
+Detailed route time, 8 threads         stopped       66 min, 19.6 GB
+Worst setup slack, extracted           no figure     +107.6 ps
+Worst hold slack, extracted            no figure     -6.7 ps
+Max slew violations, extracted         no figure     79, to -64.6 ps
 =====================================  ============  ============
 
 Not checked
 ===========
 
-The route was still running when this record was written, at four markers
-after its sixth iteration; the routed database, its extraction and the
-sign-off run are not yet made. The floorplan check (7 of 7) and the early
-sign-off (lock, placement, constrained, exceptions, sdc) pass on this run's
-placed database.
+Detailed routing ended clean after its seventh iteration, with no antenna
+violation. The floorplan check (7 of 7) and the early sign-off (lock,
+placement, constrained, exceptions, sdc) pass on this run's placed database.
+
+The extracted final report (``6_finish.rpt``, flow constraints, both corners
+in one session) is not clean. Hold misses by 6.7 ps at FF between stash
+slots (``slot[3].key[50]`` to ``slot[15].key[50]``), where a leaf clock net
+of the spread stash reaches its flop with 132 ps of slew and 44 ps of wire
+delay. 79 data pins exceed the 320 ps slew limit by up to 64.6 ps, and no
+repair runs after detailed routing to catch them. The flow's own grid
+analysis reports a worst drop of 21% on both rails (average 0.1%), which
+was not traced. Sign-off timing, drc, lvs and ir were not run on this
+database.

@@ -4,3 +4,7 @@ r04-first-tree,cts,flow,24509,,,-149.8,-21602.7,-46.9,,not run,r04_clock_tree.rs
 r04,place,func,30759,31527,5387,310.2,0,0.2,0,not run,r04_clock_tree.rst
 r04,cts,func,30759,36716,5904,261.9,0,-0.3,,not run,r04_clock_tree.rst
 r05,route (stopped),flow,30759,,,>0,0,-5.6,0,6152 in iteration 3,r05_first_route.rst
+r06,place,func,30759,31875,5417,287.7,0,,,not run,r06_route_closure.rst
+r06,cts,func,30759,38485,6035,179.4,0,4.4,,not run,r06_route_closure.rst
+r06,route,flow,30759,39672,6123,89.6,0,0.2,0,0,r06_route_closure.rst
+r06,final (extracted),flow,30759,39672,6123,107.6,0,-6.7,,0,r06_route_closure.rst

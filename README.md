@@ -9,12 +9,13 @@ added and deleted through a register ring; the insert engine runs the cuckoo
 displacement walk in cycles that no lookup uses. The block is one flat level,
 `fortore_hmm`, implemented on ASAP7 with OpenROAD-flow-scripts.
 
-![Placed layout](runs/fortore_hmm_placed.png)
+![Routed layout](runs/fortore_hmm_routed.png)
 
 **Status: not signed off.** The design is placed and its clock tree is
-built with timing met at the slow corner; detailed routing is converging but
-not closed, so there is no GDS and no whole sign-off run yet. Every open item
-stands in `signoff/pending`.
+built with timing met at the slow corner, and detailed routing ends with no
+violation (run r06). Extracted hold misses by 6.7 ps at the fast corner and
+79 nets break the slew limit, and the whole sign-off run on this database is
+not finished. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,7 +45,8 @@ Liberty views and are estimates.
 | Clock-pin slew, TT | 60 ps | up to 136 ps (placement parasitics), open | `scripts/clock_report.tcl` on r04 |
 | Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` on r04 |
 | Placed cells | planned 51,000, corrected to about 37,000 | 36,716 (r04), 38,485 (r06) after the tree | flow r04, r06 |
-| Detailed routing | no violation | 4 after the sixth iteration, still running | flow r06 |
+| Detailed routing | no violation | 0 after the eighth iteration; antenna 0 | flow r06 |
+| Extracted timing, flow | setup and hold met | +107.6 ps setup at SS, -6.7 ps hold at FF, 79 slew misses | flow r06 |
 | Static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antenna | clean | not yet run | |
 
@@ -58,8 +60,8 @@ at full size; the constraints for `func` and `shift`; the flow through the
 clock tree, with the floorplan, power grid, pins and scan chains built by the
 project's own scripts; the project's own sign-off scripts.
 
-Open: detailed routing, GDS and the whole sign-off run, RTL freeze, the
-clock-pin slew at TT, and the B0 ECO. The power grid's M8 straps run over the
+Open: the extracted hold and slew misses, the whole sign-off run, RTL
+freeze, the clock-pin slew at TT, and the B0 ECO. The power grid's M8 straps run over the
 two bank rows only, where the plan had them across the core (see
 `runs/r02_power_grid.rst`); M9 covers the core with a VDD and a VSS strap over
 every bank.
