@@ -562,13 +562,14 @@ Synthesized cells, with macros  24,509         30,759
 Flops                           5,262          6,102
 Placed cells                    25,344         31,527
 Placed cells after clock tree   not built      36,716
+Placed cells, routed            not built      39,748
 Standard-cell area, placed      4,471 um2      5,387 um2
 =============================== ============== ==============
 
 One stash entry costs about 780 cells with its compare and select, so the
 accepted range of 8 to 24 entries moves the count by about 13,000. The depth
 is set to 24, the top of the range, which comes nearest the planned size. The
-planned size is corrected to about 37,000 placed cells after the clock tree
+planned size is corrected to about 40,000 placed cells after the clock tree
 and hold repair. The gap to 51,000 is in the plan's estimate of the hash and
 compare logic, which synthesis shares more than the plan assumed, and no
 logic is added to close it. The locked cell ceiling of 102,000 stays well

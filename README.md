@@ -11,17 +11,18 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 
 ![Routed layout](runs/fortore_hmm_routed.png)
 
-**Status: not signed off.** The design is placed and its clock tree is
-built with timing met at the slow corner, and detailed routing ends with no
-violation (run r06). Extracted hold misses by 6.7 ps at the fast corner and
-79 nets break the slew limit, and the whole sign-off run on this database is
-not finished. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The block is routed to GDS (run r06) and the
+first whole sign-off run on it (r08) leaves five checks open: hold at FF
+(-4.9 ps on 3 endpoints), slew (79 pins), clock-pin slew at TT and port
+register spread, static IR drop (22%) and the grid's V6 via spacing in DRC.
+Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 The RTL, model and bench figures come from commit `21df36d` (stash depth
-24); the flow figures of r04 from the flow of commit `e732d18`, and those of
-r06 from the flow of the commit that adds its record. Runs are listed in
+24); the flow figures of r04 from the flow of commit `e732d18`; those of r06
+and of the sign-off run r08 from commit `4194a10`, whose RTL and flow built
+the routed database. Runs are listed in
 `runs/runs.csv`. Figures through the SRAM macros rest on their typical-only
 Liberty views and are estimates.
 
@@ -32,23 +33,28 @@ Liberty views and are estimates.
 | Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | bench `step_rate` |
 | Bench coverage | 90% lines and branches | 100% | signoff coverage |
 | Bench mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (three draws) | signoff mutants |
-| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and clock-tree netlists | signoff gatesim on r04 |
-| Equivalence | netlist = synthesis = RTL | proved on the clock-tree netlist | signoff equiv, rtl on r04 |
-| Crossings | every crossing listed | 8 of 8 items | signoff crossings on r04 |
+| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and routed netlists | signoff gatesim r08 |
+| Equivalence | netlist = synthesis = RTL | proved on the routed netlist | signoff equiv, rtl r08 |
+| Crossings | every crossing listed | 8 of 8 items | signoff crossings r08 |
 | Core clock, SS with OCV | 1.25 ns | +262 ps worst setup after the tree (r04), +179 ps (r06) | flow r04, r06 |
 | Displacement step slack | at least 150 ps | +483 ps after the tree | flow r04 |
 | Hold, FF | met | -1.5 ps after the tree (r04), +4.4 ps (r06) | flow r04, r06 |
 | Outline | 1.6:1, west and east short | die 211.7 x 132.3 um, core 207.4 x 128.0 um | `make check-floorplan` |
 | Starting utilization | 50% | 50.0% | `make check-floorplan` |
-| SLVT share | at most 35% of cells | 5.6% after the tree | `scripts/vt_mix.tcl` on r04 |
-| Port registers | within 30 ps of the mean | within 24.5 ps (placement parasitics) | `scripts/clock_report.tcl` on r04 |
-| Clock-pin slew, TT | 60 ps | up to 136 ps (placement parasitics), open | `scripts/clock_report.tcl` on r04 |
-| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` on r04 |
-| Placed cells | planned 51,000, corrected to about 37,000 | 36,716 (r04), 38,485 (r06) after the tree | flow r04, r06 |
+| SLVT share | at most 35% of cells | 5.1% of 39,748 cells | `scripts/vt_mix.tcl` on r06 |
+| Port registers | within 30 ps of the mean | up to 39.9 ps at SS, open | `scripts/clock_report.tcl` on r06 |
+| Clock-pin slew, TT | 60 ps | up to 157.6 ps on 55 pins, open | signoff clocks r08 |
+| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` on r06 |
+| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | `scripts/reset_xcheck.py` on r06 |
+| Placed cells | planned 51,000, corrected to about 40,000 | 39,748 routed | signoff r08 |
 | Detailed routing | no violation | 0 after the eighth iteration; antenna 0 | flow r06 |
 | Extracted timing, flow | setup and hold met | +107.6 ps setup at SS, -6.7 ps hold at FF, 79 slew misses | flow r06 |
-| Static IR drop | 3% per rail | not yet run | |
-| DRC, LVS, antenna | clean | not yet run | |
+| Static IR drop | 3% per rail | 22.4% VDD, 22.0% VSS, open (estimate: typical-only SRAM power) | signoff r08 |
+| DRC | no marker beyond a stock block's | 3,122 V6 spacing markers in the grid's via stacks, open | signoff r08 |
+| LVS, routing | clean | pass; router 0 violations | signoff r08 |
+| Setup, sign-off | met in every mode and corner | +107.5 ps (func SS) | signoff r08 |
+| Hold, sign-off | met at SS and FF | -4.9 ps at FF on 3 endpoints, open | signoff r08 |
+| Slew, sign-off | Liberty and SDC limits | 79 pins over at SS, open | signoff r08 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is
 needed.
@@ -60,8 +66,8 @@ at full size; the constraints for `func` and `shift`; the flow through the
 clock tree, with the floorplan, power grid, pins and scan chains built by the
 project's own scripts; the project's own sign-off scripts.
 
-Open: the extracted hold and slew misses, the whole sign-off run, RTL
-freeze, the clock-pin slew at TT, and the B0 ECO. The power grid's M8 straps run over the
+Open: the misses of the first whole sign-off run (hold, slew, clock-pin slew
+and port spread, IR drop, V6 spacing), RTL freeze, and the B0 ECO. The power grid's M8 straps run over the
 two bank rows only, where the plan had them across the core (see
 `runs/r02_power_grid.rst`); M9 covers the core with a VDD and a VSS strap over
 every bank.
