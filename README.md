@@ -59,6 +59,15 @@ Liberty views and are estimates.
 The design is one flat level, so no flat-timing script across a hierarchy is
 needed.
 
+## RTL freeze
+
+The RTL is frozen at commit `21df36d`: the first whole sign-off run (r08)
+called for no RTL change, since every miss it found is physical. Later RTL
+changes need a reason from a report, a review or a failing test; the B0 ECO
+comes as a patch in `eco/`. The measured die outline is 211.68 x 132.30 um
+(core 207.41 x 127.98 um), fixed by the floorplan step from the first
+synthesis at 50% starting utilization.
+
 ## What is closed and what is open
 
 Closed: the specification, reference model and bench; the RTL of every unit
@@ -67,7 +76,9 @@ clock tree, with the floorplan, power grid, pins and scan chains built by the
 project's own scripts; the project's own sign-off scripts.
 
 Open: the misses of the first whole sign-off run (hold, slew, clock-pin slew
-and port spread, IR drop, V6 spacing), RTL freeze, and the B0 ECO. The power grid's M8 straps run over the
+and port spread, IR drop, V6 spacing), a `make signoff` rebuild from a clean
+checkout (the r06 database was built stage by stage in one build folder), and
+the B0 ECO. The power grid's M8 straps run over the
 two bank rows only, where the plan had them across the core (see
 `runs/r02_power_grid.rst`); M9 covers the core with a VDD and a VSS strap over
 every bank.
