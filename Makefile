@@ -93,6 +93,30 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 	touch $@
 
 #==============================================================================
+# Repair on the routed block
+#==============================================================================
+# Runs on a copy of the final database in a work area of its own, so the
+# flow's results stay as they are. GDS is streamed there as in the finish
+# stage.
+REPAIR_HOME  ?= $(CURDIR)/build/eco_repair
+REPAIR_INPUT ?= $(REPAIR_HOME)/6_final.odb
+
+REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                WORK_HOME=$(REPAIR_HOME) \
+                NUM_CORES=$(NUM_CORES) \
+                VERILOG_FILES="$(RTL_FILES)" \
+                DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: repair
+repair: $(STAMPS)/finish.done flow/route_repair.tcl flow/route_layers.tcl
+	mkdir -p $(REPAIR_HOME)
+	cp $(RESULTS)/6_final.odb $(REPAIR_INPUT)
+	REPAIR_INPUT=$(REPAIR_INPUT) $(REPAIR_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
+	$(REPAIR_ORFS) do-gds
+
+#==============================================================================
 # Checks
 #==============================================================================
 check-floorplan: $(STAMPS)/place.done

@@ -1,0 +1,181 @@
+###############################################################################
+# route_repair.tcl  Hold and slew repair on the routed block
+###############################################################################
+
+#==============================================================================
+# Database, libraries and constraints
+#==============================================================================
+read_db $::env(REPAIR_INPUT)
+set block [ord::get_db_block]
+
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+#==============================================================================
+# Extracted parasitics
+#==============================================================================
+# The rules hold one model, so the same extraction is read into each corner.
+# Read once for both, as in the flow's final report, FF hold came out 1.8 ps
+# worse than with that corner alone.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/route_repair_input.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $::env(REPORTS_DIR)/route_repair_drv_before.rpt
+
+#==============================================================================
+# Snapshot of placement and connectivity
+#==============================================================================
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set pins_before [dict create]
+foreach net [signal_nets $block] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+#==============================================================================
+# Repair
+#==============================================================================
+remove_fillers
+
+source [file join [file dirname [info script]] route_layers.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+#==============================================================================
+# Legalization of new and resized cells
+#==============================================================================
+# Every cell that kept its master and place is locked, so the legalizer can
+# move only what the repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name]} continue
+  if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+#==============================================================================
+# Wires of changed nets
+#==============================================================================
+# The router keeps an existing wire even where its pins have moved, so every
+# net with a new, moved or resized pin, or a changed pin list, loses its wire.
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+    dict set changed_insts $name 1
+  }
+}
+
+set rerouted [dict create]
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] ||
+                     [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    dict set rerouted $name 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::report "Repair: [dict size $changed_insts] cells added, moved or resized,\
+  [dict size $rerouted] nets to route"
+
+#==============================================================================
+# Routing
+#==============================================================================
+global_route -end_incremental
+
+# The database still holds the flow's guides for every net. Only the changed
+# nets keep theirs, so track assignment covers those alone.
+foreach net [signal_nets $block] {
+  if {![dict exists $rerouted [$net getName]]} {
+    $net clearGuides
+  }
+}
+write_db $::env(RESULTS_DIR)/route_repair_placed.odb
+
+detailed_route -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/route_repair_maze.log \
+  -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log
+
+#==============================================================================
+# Fill, supplies and output
+#==============================================================================
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_sdc $::env(RESULTS_DIR)/6_final.sdc
+
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $::env(RESULTS_DIR)/6_final.def
