@@ -78,7 +78,9 @@ project's own scripts; the project's own sign-off scripts.
 Open: the misses of the first whole sign-off run (hold, slew, clock-pin slew
 and port spread, IR drop, V6 spacing), a `make signoff` rebuild from a clean
 checkout (the r06 database was built stage by stage in one build folder), and
-the B0 ECO. The power grid's M8 straps run over the
+the B0 ECO. A first repair stage on the routed block (`make repair`, run r07)
+fixed the slew and hold misses before detailed routing, but its incremental
+detailed route failed, so r06 remains the best routed database. The power grid's M8 straps run over the
 two bank rows only, where the plan had them across the core (see
 `runs/r02_power_grid.rst`); M9 covers the core with a VDD and a VSS strap over
 every bank.
