@@ -99,9 +99,14 @@ export IO_PLACER_V          = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
-export HOLD_SLACK_MARGIN  = 10
+# Hold is repaired 20 ps past zero and slew and load 20% inside their
+# limits: with 10 ps and no margin the routed block missed hold at FF by
+# 4.9 ps and the slew limit on 79 pins (run r08).
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 #==============================================================================
 # Clock tree
@@ -110,11 +115,13 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The tree is built at the slow corner, the first of CORNERS. Levels are
-# balanced across the clock gates, so gated port registers (the header input)
-# land near the mean arrival that the port budgets count from.
+# The tree is built at the slow corner, the first of CORNERS. Leaf clusters are held to 20 um and 12 sinks: with the builder's 50 um the
+# stash slots' leaf nets spanned up to 77 um and their clock pins slewed at
+# 158 ps at TT, against 60 (run r08).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -balance_levels -buf_list BUFx12_ASAP7_75t_L
+                                -sink_clustering_max_diameter 20 \
+                                -sink_clustering_size 12 \
+                                -buf_list BUFx12_ASAP7_75t_L
 
 #==============================================================================
 # Routing

@@ -12,3 +12,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 # The platform's clock estimate (51 ohm/um) is far above M5, where the tree
 # is routed.
 set_wire_rc -clock -layer M5
+
+# The technology LEF gives the cuts no resistance, so the final extraction
+# left them out and read clock-pin slews about half of sign-off's. The
+# database takes the platform's figures per cut, as above.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}

@@ -5,6 +5,9 @@
 SIGNOFF_CONFIG := signoff/fortore_hmm.toml
 SIGNOFF_CORES  ?= 8
 
+# --record writes the whole run's figures to runs/signoff.csv
+SIGNOFF_FLAGS  ?=
+
 #==============================================================================
 # Model and bench
 #==============================================================================
@@ -52,4 +55,4 @@ signoff: finish
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/fortore_hmm
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fortore_hmm

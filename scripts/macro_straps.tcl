@@ -24,8 +24,8 @@ set dbu   [$block getDbUnitsPerMicron]
 #==============================================================================
 # Straps and stacks by supply net
 #==============================================================================
-# The banks' M4 supply stripes run parallel to M8, so each bank is fed only
-# by M9 straps that lie wholly over it, through via stacks landing on M4.
+# Each bank is fed by the M9 straps that lie wholly over it, through the M8
+# straps beneath them and the via stacks that land on its M4 supply stripes.
 set straps {}
 set stacks {}
 foreach net {VDD VSS} {
