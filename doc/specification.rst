@@ -506,16 +506,89 @@ input register, the hash partials and state, the address key, the lookup read
 capture, the stash entries, the in-hand entry, the step register, the command
 registers, the counter snapshot and the ring's staging and mirror registers.
 
-10 Floorplan
-============
+10 Floorplan, power grid and clock tree
+=======================================
 
-The floorplan, its derivation from the first synthesis and the power grid are
-given in the physical design notes of the flow. The die is a 1.6:1 rectangle
-with its long edges north and south, sized for 50% starting utilization,
-taken as synthesized standard-cell area plus macro area over core area.
-Table A's banks stand along the south edge and table B's along the north, key
-and result banks of each way facing a shared channel. Signals use M1 to M7 and
-power M8 and M9.
+10.1 Outline
+------------
+
+The die is a 1.6:1 rectangle with its long edges north and south. The core
+is sized for 50% starting utilization, taken as synthesized standard-cell
+area plus macro area over core area, with a 2.16 um margin to the die on
+every side. From the first synthesis at stash depth 24 (4,846.5 um2 of cells,
+8,426.9 um2 of banks) this gives a core of 207.41 x 127.98 um and a die of
+211.68 x 132.30 um.
+
+10.2 Banks, channels and pins
+-----------------------------
+
+Table A's eight banks stand in a row along the south core edge and table B's
+along the north edge, so the band between the rows holds the hash, address,
+compare and engine logic. Each way is a key bank and its result bank with
+their pin edges facing a 10 um channel, and the four way pairs of a row abut
+back to back (row width 140.32 um, centred). The bank pins sit on M4 at the
+channel, so the read buses leave through the channel mouths into the band. A
+placement blockage covers each bank row and a 2 um halo.
+
+The ports are placed by interface, as the table below shows.
+
+=========== ===========================================================
+Edge        Ports
+=========== ===========================================================
+west        ``clk_core``, ``rst_core_n``, ``hdr_in_*``
+east        ``res_out_*``
+north       ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``, east of the bank row
+south       ``scan_*``, west of the bank row
+=========== ===========================================================
+
+10.3 Power grid
+---------------
+
+The grid has four layers of its own. M1 and M2 rails follow the cell rows.
+M9 straps, 1.2 um wide in VDD and VSS pairs at a 6.4 um pitch, cover the core
+and are the block's supply pins; the pitch leaves both supplies over every
+bank, the 8.36 um result bank included. Each rail joins every M9 strap that
+crosses it through a stack of two cut columns. M8 straps of the same width
+and pitch run over the two bank rows only, because over cell rows they block
+the rail stacks.
+
+The banks' supply pins are horizontal M4 stripes, 96 nm wide. Every M8 strap
+lands on the stripe beneath it through a stack of 12 cuts, and the M8 straps
+join the M9 straps where they cross. A bank draws 3.5 mW (key) or 3.0 mW
+(result) in the sign-off power run: the SRAM view's 2.3 mW on the workload
+plus the 1.2 mW or 0.7 mW of this specification. That is 5.0 mA and 4.3 mA
+at 0.7 V. Each bank is fed through six or seven stacks per supply, so the
+single V5 cut of each stack (11.8 ohm) adds about 2 ohm, or 10 mV, against
+the 21 mV that 3% allows. The drop figures rest on the typical-only SRAM
+views and are estimates. Via arrays between M6 and M7 use an 80 nm cut pitch
+and those between M8 and M9 114 nm, since the kit's default pitch breaks the
+V6 and V8 spacing rules.
+
+10.4 Clock tree
+---------------
+
+Each clock has one tree, built at the slow corner from BUFx12 buffers with
+its wire estimated on M5. Leaf clusters are limited to 20 um and 12 sinks, so
+that no leaf net is long enough to exceed the 60 ps clock-pin slew limit at
+TT. The clock gates are sinks of the root tree and each drives a tree of its
+own. The banks' clock pins are taken off the net while the tree is built and
+then joined to the leaf net of the nearest register clocked by the same
+root, so the banks are clocked with the registers rather than ahead of them.
+
+Port budgets count from the mean register arrival. After the tree is built,
+each register on a ``hdr_in`` or ``res_out`` path whose arrival lies more
+than 20 ps from the mean at the slow corner is moved to a leaf within 40 um,
+behind the same clock gate, whose registers arrive nearer the mean. The
+limits at sign-off are 62.5 ps from the mean (5% of the period) and, for this
+block, 30 ps from the mean of the port registers of the same edge.
+
+10.5 Routing layers
+-------------------
+
+Signals use M2 to M7 and the clock tree M4 to M7. M8 and M9 carry only the
+grid. Global routing keeps back 50% of M2, 40% of M3, 35% of M4, 20% of M5
+and M6 and 10% of M7, which leaves the lower layers room for pin access in
+the dense band between the bank rows.
 
 11 Timing budget
 ================

@@ -99,10 +99,11 @@ export IO_PLACER_V          = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
-# Hold is repaired 20 ps past zero and slew and load 20% inside their
-# limits: with 10 ps and no margin the routed block missed hold at FF by
-# 4.9 ps and the slew limit on 79 pins (run r08).
-export HOLD_SLACK_MARGIN  = 20
+# Slew and load are repaired 20% inside their limits: with no margin the
+# routed block missed the slew limit on 79 pins (run r08). Hold is repaired
+# 10 ps past zero here and 15 ps at global route (route_layers.tcl); 20 ps
+# after the tree called for more than 7,000 buffers and stopped (RSZ-0060).
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 export SLEW_MARGIN        = 20
