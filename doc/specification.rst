@@ -568,9 +568,9 @@ V6 and V8 spacing rules.
 ---------------
 
 Each clock has one tree, built at the slow corner from BUFx12 buffers with
-its wire estimated on M5. Leaf clusters are limited to 20 um and 12 sinks, so
-that no leaf net is long enough to exceed the 60 ps clock-pin slew limit at
-TT. The clock gates are sinks of the root tree and each drives a tree of its
+its wire estimated on M6. Register sinks are clustered by at most 12 within
+20 um, and the tree is routed on M6 and M7 (section 10.5), to hold the
+clock-pin slew under the 60 ps limit at TT. The clock gates are sinks of the root tree and each drives a tree of its
 own. The banks' clock pins are taken off the net while the tree is built and
 then joined to the leaf net of the nearest register clocked by the same
 root, so the banks are clocked with the registers rather than ahead of them.
@@ -585,7 +585,8 @@ block, 30 ps from the mean of the port registers of the same edge.
 10.5 Routing layers
 -------------------
 
-Signals use M2 to M7 and the clock tree M4 to M7. M8 and M9 carry only the
+Signals use M2 to M7 and the clock tree M6 and M7, whose resistance per
+micron is 60% of that of M4 and M5. M8 and M9 carry only the
 grid. Global routing keeps back 50% of M2, 40% of M3, 35% of M4, 20% of M5
 and M6 and 10% of M7, which leaves the lower layers room for pin access in
 the dense band between the bank rows.

@@ -44,8 +44,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 #==============================================================================
 # Routing layers
 #==============================================================================
+# The tree is routed on M6 and M7, whose wires have 60% of the resistance of
+# M4 and M5 (platform RC), to keep its leaf nets under the 60 ps clock-pin
+# slew limit at TT.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 export POWER_STRAP_LAYERS    = M8 M9
 
@@ -116,9 +119,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The tree is built at the slow corner, the first of CORNERS. Leaf clusters are held to 20 um and 12 sinks: with the builder's 50 um the
-# stash slots' leaf nets spanned up to 77 um and their clock pins slewed at
-# 158 ps at TT, against 60 (run r08).
+# The tree is built at the slow corner, the first of CORNERS. Register sinks
+# are clustered by at most 12 within 20 um (the builder's default is 50 um).
+# The gated trees of the stash slots are H-trees whose last level still spans
+# about 34 x 13 um, which the M6 and M7 routing above has to carry.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter 20 \
                                 -sink_clustering_size 12 \

@@ -9,9 +9,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 
-# The platform's clock estimate (51 ohm/um) is far above M5, where the tree
+# The platform's clock estimate (51 ohm/um) is far above M6, where the tree
 # is routed.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # The technology LEF gives the cuts no resistance, so the final extraction
 # left them out and read clock-pin slews about half of sign-off's. The
