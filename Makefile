@@ -100,6 +100,7 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 # stage.
 REPAIR_HOME  ?= $(CURDIR)/build/eco_repair
 REPAIR_INPUT ?= $(REPAIR_HOME)/6_final.odb
+REPAIR_SPEF  ?= $(CURDIR)/build/signoff/repair_input/parasitics
 
 REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -111,8 +112,11 @@ REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: repair
 repair: $(STAMPS)/finish.done flow/route_repair.tcl flow/route_layers.tcl
 	mkdir -p $(REPAIR_HOME)
+	signoff run signoff/fortore_hmm.toml --only parasitics -j $(NUM_CORES) \
+	  --out $(dir $(REPAIR_SPEF))
 	cp $(RESULTS)/6_final.odb $(REPAIR_INPUT)
-	REPAIR_INPUT=$(REPAIR_INPUT) $(REPAIR_ORFS) run \
+	REPAIR_INPUT=$(REPAIR_INPUT) REPAIR_SPEF_SLOW=$(REPAIR_SPEF)/SS.spef \
+	REPAIR_SPEF_FAST=$(REPAIR_SPEF)/FF.spef $(REPAIR_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
 	$(REPAIR_ORFS) do-gds
 

@@ -237,6 +237,165 @@ proc report_port_registers {clock} {
   utl::report [format "CTS: port registers within %.1f ps of the mean late arrival %.1f ps, worst %s" $worst $mean $at]
 }
 
+#==============================================================================
+# Far sinks
+#==============================================================================
+# The tree builder leaves some registers on a leaf whose buffer stands far
+# away (one at 120 um, r09), and their clock pins then miss the slew limit and
+# arrive late. Each register more than 30 um from its leaf buffer moves to the
+# nearest leaf buffer of the same clock gate. Those still far from their
+# buffer get a new buffer of their own beside them, one for each leaf.
+proc reattach_far_sinks {limit} {
+  set block [ord::get_db_block]
+  set reach [expr {$limit * [$block getDbUnitsPerMicron]}]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    if {!$registers} continue
+    set box [[$driver getInst] getBBox]
+    dict set leaves $net [list [clock_source $net] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set moved 0
+  set stranded {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clk [$inst findITerm CLK]
+    set net [$clk getNet]
+    if {![dict exists $leaves $net]} continue
+    lassign [dict get $leaves $net] source x y
+    set box [$inst getBBox]
+    set inst_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set inst_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+    if {$distance <= $reach} continue
+    set best ""
+    dict for {leaf entry} $leaves {
+      lassign $entry leaf_source leaf_x leaf_y
+      if {$leaf_source ne $source} continue
+      set d [expr {abs($leaf_x - $inst_x) + abs($leaf_y - $inst_y)}]
+      if {$d < $distance} {
+        set best $leaf
+        set distance $d
+      }
+    }
+    if {$best eq "" || $best eq $net || $distance > $reach} {
+      dict lappend stranded $net $clk
+      continue
+    }
+    $clk disconnect
+    $clk connect $best
+    incr moved
+  }
+  set added 0
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  dict for {net clks} $stranded {
+    # groups of registers within the limit of each other's first
+    while {[llength $clks]} {
+      set first [[lindex $clks 0] getInst]
+      set box [$first getBBox]
+      set first_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set first_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set group {}
+      set rest {}
+      foreach clk $clks {
+        set box [[$clk getInst] getBBox]
+        set clk_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set clk_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($clk_x - $first_x) + abs($clk_y - $first_y) <= $reach} {
+          lappend group [list $clk $clk_x $clk_y]
+        } else {
+          lappend rest $clk
+        }
+      }
+      set clks $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group])}]
+      set pins [lmap entry $group {
+        get_pins [string map {\\ {}} [[[lindex $entry 0] getInst] getName]]/CLK
+      }]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [string map {\\ {}} [$net getName]]] \
+        -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clkbuf_far_$added -net_name clknet_far_$added
+      incr added
+      incr buffered [llength $group]
+    }
+  }
+  utl::report "CTS: $moved registers moved to a nearer leaf; $added buffers added beside $buffered others"
+}
+
+reattach_far_sinks 30
+
+#==============================================================================
+# Long leaves
+#==============================================================================
+# A leaf net that spans more than 40 um (half perimeter) slewed at 65 to
+# 100 ps at TT even at its nearest registers (r09). Its sinks are grouped
+# within 18 um of the group's first and each group gets a buffer of its own beside
+# it, so every sink of the leaf keeps the same number of buffers.
+proc split_long_leaves {span reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK clk}} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] < 2} continue
+    set box [$net getTermBBox]
+    if {([$box dx] + [$box dy]) <= $span * $dbu} continue
+    dict set long $net $sinks
+  }
+  set added 0
+  dict for {net sinks} $long {
+    set group_number 0
+    while {[llength $sinks]} {
+      set box [[lindex $sinks 0] getBBox]
+      set first_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set first_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        set box [$sink getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach * $dbu} {
+          lappend group [list $sink $x $y]
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $dbu}]
+      set pins [lmap entry $group {
+        set sink [lindex $entry 0]
+        get_pins [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [string map {\\ {}} [$net getName]]] \
+        -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_split_$added -net_name clknet_split_$added
+      incr added
+    }
+  }
+  utl::report "CTS: [dict size $long] leaves over $span um split into $added groups"
+}
+
+split_long_leaves 40 18
+estimate_parasitics -placement
+
+#==============================================================================
+# Port register offsets
+#==============================================================================
 # Offsets over 20 ps are moved, to nets within 40 um (upper nets 80 um), at
 # most three to a net. After routing the offsets grew by about half again
 # (r06: 48 ps at placement, 79 ps at sign-off), and the limit is 62.5 ps.
@@ -248,7 +407,9 @@ report_port_registers clk_core
 #==============================================================================
 # Repair
 #==============================================================================
-repair_timing_helper
+# The far-sink and long-leaf buffers shift about a fifth of the registers by
+# one buffer, and hold repair then needs more than the default 20% of buffers.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -31,8 +31,9 @@ add_pdn_connect -grid core_grid -layers {M1 M2}
 
 # Stacks from the rails to M9 are kept to two cut columns, so they block only
 # a few M3, M5 and M7 tracks under each strap. The default cut pitch puts V6
-# cuts 34 nm apart, against a 45 nm spacing rule.
-add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -cut_pitch 0.08
+# cuts 34 nm apart, against a 45 nm rule, and 80 nm left V8 cuts closer than
+# their 57 nm rule (run r09), so the stack takes the 114 nm that V8 needs.
+add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 #==============================================================================
 # Bank grid
@@ -48,11 +49,12 @@ add_pdn_stripe -grid bank_grid -layer M8 -width $strap_width -spacing $pair_gap 
   -pitch $strap_pitch -offset 1.0
 
 # Each M8 strap lands on the bank's M4 supply stripes beneath it through a
-# stack of 12 cuts. A stack at every M9 crossing, as first built, fed a bank
-# over a single V5 cut and left 22% drop (run r08). The stacks are kept short,
-# so vertical routes over the banks on M5 and M7 lose only a micron of tracks
-# at each strap.
-add_pdn_connect -grid bank_grid -layers {M4 M8} -max_columns 12 -cut_pitch 0.08
+# stack of six cuts. A stack at every M9 crossing, as first built, fed a bank
+# over a single V5 cut and left 22% drop (run r08). Six cuts keep the M5 and
+# M7 pads of a stack under their 480 nm and 640 nm limits on horizontal width
+# (12 broke the M7 rule in run r09), and block only half a micron of vertical
+# tracks over the banks at each strap.
+add_pdn_connect -grid bank_grid -layers {M4 M8} -max_columns 6 -cut_pitch 0.08
 
 # Wider cut pitch than pdngen's default, which breaks the V8 spacing rule.
 add_pdn_connect -grid bank_grid -layers {M8 M9} -cut_pitch 0.114

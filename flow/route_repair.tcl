@@ -25,15 +25,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 #==============================================================================
 # Extracted parasitics
 #==============================================================================
-# The rules hold one model, so the same extraction is read into each corner.
-# Read once for both, as in the flow's final report, FF hold came out 1.8 ps
-# worse than with that corner alone.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/route_repair_input.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# The sign-off command's extraction is read into each corner. Extraction in
+# this session drops the router's patches from the wires, the likely cause of
+# the zero-length segments on which the detailed route of run r07 crashed.
+read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
+read_spef -corner fast $::env(REPAIR_SPEF_FAST)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -86,6 +82,28 @@ global_route -start_incremental
 
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# repair_timing can stop short of the margin on a few endpoints (RSZ-0064).
+# Each of those with room for setup gets a buffer of its own in front of its
+# pin, for up to four rounds.
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                  -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] < 100.0} continue
+    lappend ends $pin
+  }
+  if {![llength $ends]} break
+  foreach pin $ends {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name hold_eco_$added -net_name hold_eco_net_$added
+    incr added
+  }
+}
+utl::report "Repair: $added buffers on endpoints that repair_timing left"
+report_worst_slack -min -digits 1
 
 #==============================================================================
 # Legalization of new and resized cells
