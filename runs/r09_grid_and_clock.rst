@@ -64,4 +64,64 @@ Fix
   this moved eleven output registers and left at most 21 ps.
 * Margins. Hold repair to 20 ps, slew and load repair 20% inside the limits.
 
-The whole flow was rebuilt from a clean checkout with ``make signoff``.
+* Routing. The tree is routed on M6 and M7 and estimated on M6. The route
+  stage repairs hold to 15 ps, and its detailed placement reaches 50 um,
+  because the global-route repair put repeaters over the bank rows and the
+  stage stopped on two of them with the default reach (DPL-0036).
+
+Run
+===
+
+``make signoff`` ran in a fresh clone of commit ``0410ff6``. The tree stage
+stopped twice and the route stage once, and each fix was pulled into the
+clone before the run went on from that stage. Earlier stages were not
+rerun where their inputs were unchanged, so the database is the one that a
+clean ``make signoff`` at commit ``3228262`` builds. The first stop was a
+20 ps hold margin after the tree, which asked for more than 7,000 hold
+buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5278 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 7121 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Result
+======
+
+The table below compares the first whole sign-off run (r08) with this one.
+Both are whole runs of the ``signoff`` command.
+
+=====================================  ====================  =========================
+Figure                                 r08 (r06 database)    r09
+=====================================  ====================  =========================
+Static IR drop, worst rail             22.4%                 1.94% (13.6 mV)
+Port registers, from the mean (SS)     78.6 ps               37.5 ps
+DRC markers beyond a stock block's     3,122 (V6)            3,054 (V8), 10 (M7.W.2)
+Slew, SS                               79 pins, 384.6 ps     29 pins, 340 ps
+Clock-pin slew, TT                     157.6 ps, 55 pins     248.7 ps, 45 pins
+Hold, FF                               -4.9 ps, 3 endpoints  -34.2 ps, 5 endpoints
+Setup, func SS                         +107.5 ps             +133.0 ps
+Placed cells                           39,748                40,202
+Power, workload                        57.5 mW               57.5 mW
+Router violations                      0                     0
+=====================================  ====================  =========================
+
+IR drop and port skew pass. The project's scripts all pass on this database,
+the clock report with port registers within 27.7 ps of their edge's mean.
+The clock-pin slew and the hold misses come from one leaf of the stash: the
+worst register hangs 120 um from its leaf buffer, and the same register is
+the capture end of every hold miss. A survey of the tree found 272
+registers farther than 30 um from their leaf buffer and 152 of 573 leaves
+longer than 36 um (half perimeter); leaves of 55 to 70 um slewed at 65 to
+100 ps at TT even at registers near their buffer. The V8 markers lie in the
+rail stacks, whose new 80 nm pitch leaves V8 cuts closer than the 57 nm that
+V8 needs, and the M7 markers on the 12-cut bank stacks, whose M7 pads are
+0.96 um wide against a 640 nm limit. The DRC deck ran on 62 of 308 windows.
+
+Not checked
+===========
+
+No repair ran after routing. The figures rest on the typical-only SRAM
+views and are estimates where they pass through a bank.
