@@ -92,6 +92,12 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 	$(ORFS) do-gds
 	touch $@
 
+# The README's picture, scaled down from the finish stage's routing view.
+.PHONY: picture
+picture: $(STAMPS)/finish.done
+	convert $(WORK_HOME)/reports/asap7/fortore_hmm/base/final_routing.webp.png \
+	  -resize 640x runs/fortore_hmm_routed.png
+
 #==============================================================================
 # Repair on the routed block
 #==============================================================================
