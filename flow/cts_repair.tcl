@@ -70,14 +70,6 @@ foreach inst [$block getInsts] {
 }
 
 #==============================================================================
-# Constraints against the built tree
-#==============================================================================
-# Port budgets count from the mean register arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
-
-#==============================================================================
 # Port registers
 #==============================================================================
 # Port budgets count from the mean register arrival. A register on a port
@@ -238,6 +230,27 @@ proc report_port_registers {clock} {
 }
 
 #==============================================================================
+# Leaf buffers by database edit
+#==============================================================================
+# insert_buffer stops on the parasitics that the tree stage has estimated
+# (EST-0104), so the far-sink and long-leaf buffers are made in the database.
+proc buffer_sinks {net sinks x y name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_$name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $leaf
+  }
+}
+
+#==============================================================================
 # Far sinks
 #==============================================================================
 # The tree builder leaves some registers on a leaf whose buffer stands far
@@ -317,12 +330,7 @@ proc reattach_far_sinks {limit} {
       set clks $rest
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group])}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group])}]
-      set pins [lmap entry $group {
-        get_pins [string map {\\ {}} [[[lindex $entry 0] getInst] getName]]/CLK
-      }]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [string map {\\ {}} [$net getName]]] \
-        -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name clkbuf_far_$added -net_name clknet_far_$added
+      buffer_sinks $net [lmap entry $group {lindex $entry 0}] $x $y far_$added
       incr added
       incr buffered [llength $group]
     }
@@ -375,15 +383,9 @@ proc split_long_leaves {span reach} {
         }
       }
       set sinks $rest
-      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
-      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $dbu}]
-      set pins [lmap entry $group {
-        set sink [lindex $entry 0]
-        get_pins [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]
-      }]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [string map {\\ {}} [$net getName]]] \
-        -load_pins $pins -location [list $x $y] \
-        -buffer_name clkbuf_split_$added -net_name clknet_split_$added
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group])}]
+      buffer_sinks $net [lmap entry $group {lindex $entry 0}] $x $y split_$added
       incr added
     }
   }
@@ -391,6 +393,14 @@ proc split_long_leaves {span reach} {
 }
 
 split_long_leaves 40 18
+global_connect
+
+#==============================================================================
+# Constraints against the built tree
+#==============================================================================
+# Port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 #==============================================================================
