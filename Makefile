@@ -107,6 +107,7 @@ picture: $(STAMPS)/finish.done
 REPAIR_HOME  ?= $(CURDIR)/build/eco_repair
 REPAIR_INPUT ?= $(REPAIR_HOME)/6_final.odb
 REPAIR_SPEF  ?= $(CURDIR)/build/signoff/repair_input/parasitics
+REPAIR_RESULTS = $(REPAIR_HOME)/results/asap7/fortore_hmm/base
 
 REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -125,6 +126,7 @@ repair: $(STAMPS)/finish.done flow/route_repair.tcl flow/route_layers.tcl
 	REPAIR_SPEF_FAST=$(REPAIR_SPEF)/FF.spef $(REPAIR_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
 	$(REPAIR_ORFS) do-gds
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.tsv $(REPAIR_RESULTS)/
 
 #==============================================================================
 # Checks

@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG := signoff/fortore_hmm.toml
 SIGNOFF_CORES  ?= 8
 
-# --record writes the whole run's figures to runs/signoff.csv
+# --record writes the whole run's figures to runs/signoff.csv; -D
+# results=FOLDER judges another database, such as the repaired one.
 SIGNOFF_FLAGS  ?=
 
 #==============================================================================
