@@ -161,8 +161,48 @@ foreach net [signal_nets $block] {
     }
   }
 }
+# A pin of an unchanged cell beside the new ones can lose its access, and
+# the router cannot move the unchanged nets around it (DRT-1231, run r11).
+# So the nets of every cell within a site row and 2 um of a changed cell are
+# routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set rows {}
+foreach name [dict keys $changed_insts] {
+  set box [[$block findInst $name] getBBox]
+  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $changed_insts [$inst getName]]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach span [dict get $rows $y] {
+      lassign $span x0 x1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} break
+  }
+  if {!$near} continue
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 utl::report "Repair: [dict size $changed_insts] cells added, moved or resized,\
-  [dict size $rerouted] nets to route"
+  $neighbours beside them, [dict size $rerouted] nets to route"
 
 #==============================================================================
 # Routing
