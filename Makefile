@@ -96,7 +96,7 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 .PHONY: picture
 picture: $(STAMPS)/finish.done
 	convert $(WORK_HOME)/reports/asap7/fortore_hmm/base/final_routing.webp.png \
-	  -resize 640x runs/fortore_hmm_routed.png
+	  -resize 640x -strip -colors 64 runs/fortore_hmm_routed.png
 
 #==============================================================================
 # Repair on the routed block

@@ -553,32 +553,42 @@ and pitch run over the two bank rows only, because over cell rows they block
 the rail stacks.
 
 The banks' supply pins are horizontal M4 stripes, 96 nm wide. Every M8 strap
-lands on the stripe beneath it through a stack of 12 cuts, and the M8 straps
+lands on the stripe beneath it through a stack of six cuts, and the M8 straps
 join the M9 straps where they cross. A bank draws 3.5 mW (key) or 3.0 mW
 (result) in the sign-off power run: the SRAM view's 2.3 mW on the workload
 plus the 1.2 mW or 0.7 mW of this specification. That is 5.0 mA and 4.3 mA
 at 0.7 V. Each bank is fed through six or seven stacks per supply, so the
 single V5 cut of each stack (11.8 ohm) adds about 2 ohm, or 10 mV, against
 the 21 mV that 3% allows. The drop figures rest on the typical-only SRAM
-views and are estimates. Via arrays between M6 and M7 use an 80 nm cut pitch
-and those between M8 and M9 114 nm, since the kit's default pitch breaks the
-V6 and V8 spacing rules.
+views and are estimates. The rail stacks and the vias between M8 and M9 use
+a 114 nm cut pitch and the bank stacks 80 nm, since the kit's default pitch
+breaks the V6 spacing rule and 80 nm the V8 rule. Six cuts keep a bank stack's M5 and M7 pads under their
+480 nm and 640 nm limits on horizontal width.
 
 10.4 Clock tree
 ---------------
 
 Each clock has one tree, built at the slow corner from BUFx12 buffers with
 its wire estimated on M6. Register sinks are clustered by at most 12 within
-20 um, and the tree is routed on M6 and M7 (section 10.5), to hold the
-clock-pin slew under the 60 ps limit at TT. The clock gates are sinks of the root tree and each drives a tree of its
-own. The banks' clock pins are taken off the net while the tree is built and
-then joined to the leaf net of the nearest register clocked by the same
-root, so the banks are clocked with the registers rather than ahead of them.
+20 um, and the tree is routed on M6 and M7 (section 10.5). The clock gates
+are sinks of the root tree and each drives a tree of its own. The banks'
+clock pins are taken off the net while the tree is built and then joined to
+the leaf net of the nearest register clocked by the same root, one bank to a
+leaf, so the banks are clocked with the registers rather than ahead of them.
+
+The tree builder leaves some registers far from their leaf buffer and some
+leaf nets long, and both slew past the 60 ps clock-pin limit at TT. After the
+tree is built, every register more than 30 um from its leaf buffer moves to
+a leaf buffer of the same clock gate within 30 um, or else gets a buffer
+beside it. Every leaf net longer than 40 um (half perimeter) has its sinks
+grouped within 18 um, and each group gets a buffer of its own, so all sinks
+of that leaf keep the same depth.
 
 Port budgets count from the mean register arrival. After the tree is built,
 each register on a ``hdr_in`` or ``res_out`` path whose arrival lies more
-than 20 ps from the mean at the slow corner is moved to a leaf within 40 um,
-behind the same clock gate, whose registers arrive nearer the mean. The
+than 20 ps from the mean at the slow corner is moved, behind the same clock
+gate, to a leaf within 40 um or an upper net of its own clock path within
+80 um, whichever arrives nearest the mean. The
 limits at sign-off are 62.5 ps from the mean (5% of the period) and, for this
 block, 30 ps from the mean of the port registers of the same edge.
 

@@ -12,55 +12,54 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 ![Routed layout](runs/fortore_hmm_routed.png)
 
 **Status: not signed off.** `make signoff` rebuilt the block from a clean
-checkout to GDS and ran the whole sign-off on it (run r09, commit
-`3228262`): SIGNOFF FAIL, with 22 checks passed, four open, and `ir` failed
-only because its pending row no longer applied (the row has since been
-removed). Static IR drop (1.94%) and port-register skew (37.5 ps) now pass. Open are hold at FF and the
-clock-pin slew at TT, both on stash registers that hang far from their leaf
-clock buffer; slew at SS on 29 pins; and 3,064 DRC markers in the grid's via
-stacks. Every open item stands in `signoff/pending`.
+checkout to GDS and ran the whole sign-off on it (run r10, commit
+`653d521`, sign-off rerun at `60b29be` with the pending rows brought up to
+date). Setup and hold in both modes at SS, TT and FF, clock-pin slew, port
+skew, static IR drop, DRC, LVS and routing pass. One check is open: slew at
+SS on 79 pins (worst 486 ps against 320). The project's clock report also
+finds three west port registers 37 ps from their edge's mean, against 30.
+Both stand in `signoff/pending`.
 
 ## Targets and results
 
 The RTL, model and bench figures come from commit `21df36d` (stash depth
-24). The sign-off figures come from run r09, a `make signoff` of commit
-`3228262`; earlier flow figures name their run. Runs are listed in
+24). The sign-off figures come from run r10; earlier runs are listed in
 `runs/runs.csv`. Figures through the SRAM macros rest on their typical-only
 Liberty views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | bench `workload`, signoff bench and goals r09 |
-| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | bench, all twelve runs, r09 |
-| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | bench `step_rate`, r09 |
-| Bench coverage | 90% lines and branches | 100% | signoff coverage r09 |
-| Bench mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants r09 |
-| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and routed netlists | signoff gatesim r09 |
-| Equivalence | netlist = synthesis = RTL | proved on the routed netlist | signoff equiv, rtl r09 |
-| Crossings | every crossing listed | 8 of 8 items | signoff crossings r09 |
-| Setup, sign-off | met in every mode and corner | +133.0 ps (func SS) | signoff r09 |
-| Hold, sign-off | met at SS and FF | -34.2 ps at FF on 5 endpoints, open | signoff r09 |
-| Slew, sign-off | Liberty and SDC limits | 29 pins over at SS (340 ps), open | signoff r09 |
-| Clock-pin slew, TT | 60 ps | 248.7 ps, 45 of 6,102 pins over, open | signoff clocks r09 |
-| Port registers, sign-off | within 62.5 ps of the mean | 37.5 ps | signoff clocks r09 |
-| Port registers, per edge | within 30 ps of the edge's mean | 27.7 ps | `scripts/clock_report.tcl` r09 |
-| Outline | 1.6:1, west and east short | die 211.7 x 132.3 um, core 207.4 x 128.0 um | `make check-floorplan` r09 |
-| Starting utilization | 50% | 50.0% | `make check-floorplan` r09 |
-| SLVT share | at most 35% of cells | 4.9% of 40,202 cells | `scripts/vt_mix.tcl` r09 |
-| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` r09 |
-| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | `scripts/reset_xcheck.py` r09 |
-| Placed cells | planned 51,000, corrected to about 40,000 | 40,202 | signoff r09 |
-| Static IR drop | 3% per rail | 1.94% (13.6 mV), estimate | signoff ir r09 |
-| DRC | no marker beyond a stock block's | 3,054 V8 and 10 M7.W.2 markers in the grid's via stacks, open | signoff drc r09 (62 of 308 windows) |
-| LVS, routing | clean | pass; router 0 violations | signoff r09 |
-| Power, workload | reported | 57.5 mW, of which banks 52.0 mW (estimate) | signoff power r09 |
+| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | bench `workload`, signoff bench and goals r10 |
+| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | bench, all twelve runs, r10 |
+| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | bench `step_rate`, r10 |
+| Bench coverage | 90% lines and branches | 100% | signoff coverage r10 |
+| Bench mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants r10 |
+| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and routed netlists | signoff gatesim r10 |
+| Equivalence | netlist = synthesis = RTL | proved on the routed netlist | signoff equiv, rtl r10 |
+| Crossings | every crossing listed | 8 of 8 items | signoff crossings r10 |
+| Setup, sign-off | met in every mode and corner | +84.4 ps (func SS) | signoff slack r10 |
+| Hold, sign-off | met at SS, TT and FF | +3.8 ps (FF), +12.4 ps (TT), +16.3 ps (SS) | signoff slack r10 |
+| Slew, sign-off | Liberty and SDC limits | 79 pins over at SS (486.4 ps), open | signoff electrical r10 |
+| Clock-pin slew, TT | 60 ps | 53.9 ps | signoff clocks r10 |
+| Port registers, sign-off | within 62.5 ps of the mean | 40.2 ps | signoff clocks r10 |
+| Port registers, per edge | within 30 ps of the edge's mean | 37.1 ps (west, SS), open | `scripts/clock_report.tcl` r10 |
+| Outline | 1.6:1, west and east short | die 211.7 x 132.3 um, core 207.4 x 128.0 um | `make check-floorplan` r10 |
+| Starting utilization | 50% | 50.0% | `make check-floorplan` r10 |
+| SLVT share | at most 35% of cells | 4.8% of 41,008 cells | `scripts/vt_mix.tcl` r10 |
+| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` r10 |
+| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | `scripts/reset_xcheck.py` r10 |
+| Placed cells | planned 51,000, corrected to about 40,000 | 41,008 | signoff r10 |
+| Static IR drop | 3% per rail | 2.15% (15.1 mV), estimate | signoff ir r10 |
+| DRC | no marker beyond a stock block's | 0 beyond a stock block's | signoff drc r10 (a sample of the windows) |
+| LVS, routing | clean | pass; router 0 violations | signoff r10 |
+| Power, workload | reported | 57.7 mW, of which banks 52.0 mW (estimate) | signoff power r10 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is
 needed.
 
 ## RTL freeze
 
-The RTL is frozen at commit `21df36d`: the whole sign-off runs (r08, r09)
+The RTL is frozen at commit `21df36d`: the whole sign-off runs (r08 to r10)
 called for no RTL change, since every miss they found is physical. Later RTL
 changes need a reason from a report, a review or a failing test; the B0 ECO
 comes as a patch in `eco/`. The measured die outline is 211.68 x 132.30 um
@@ -71,19 +70,20 @@ synthesis at 50% starting utilization.
 
 Closed: the specification, reference model and bench; the RTL of every unit
 at full size; the constraints for `func` and `shift`; the flow to GDS, with
-the floorplan, power grid, pins, scan chains, bank clocks and port-register
-balance built by the project's own scripts; the project's own sign-off
-scripts; a clean `make signoff` rebuild (r09), in which IR drop and port
-skew pass.
+the floorplan, power grid, pins, scan chains, bank clocks, clock-leaf repair
+and port-register balance built by the project's own scripts; the project's
+own sign-off scripts; a clean `make signoff` rebuild (r10), in which every
+sign-off check but slew passes.
 
-Open: hold at FF, clock-pin slew at TT, slew at SS and the DRC markers of the
-grid's via stacks (each in `signoff/pending` with its figure from r09), and
-the B0 ECO. A repair stage on the routed block (`make repair`) exists, but
-its first use (run r07) failed at detailed routing; it now reads the
-sign-off command's extraction instead of extracting in its own session.
-The power grid's M8 straps run over the two bank rows only, where the plan
-had them across the core (see `runs/r02_power_grid.rst`); M9 covers the
-core with a VDD and a VSS strap over every bank.
+Open: slew at SS on 79 pins, and three west port registers 7 ps past the
+project's per-edge limit (each in `signoff/pending` with its figure from
+r10); the B0 ECO. The repair stage on the routed block (`make repair`) now
+reads the sign-off command's extraction and routes past the failure of run
+r07, but its detailed route stopped on a pin without access (DRT-1231, run
+r11), so the slew misses are not yet repaired. The power grid's M8 straps run
+over the two bank rows only, where the plan had them across the core (see
+`runs/r02_power_grid.rst`); M9 covers the core with a VDD and a VSS strap
+over every bank.
 
 ## Use
 
