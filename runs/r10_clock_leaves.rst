@@ -48,7 +48,7 @@ clone and the run went on from the tree stage, since earlier stages' inputs
 had not changed. Detailed routing took 62 minutes on 8 threads (peak
 19.8 GB) and ended with no violation. The whole sign-off ran once more after
 the pending rows were brought up to date (commit ``60b29be``), with
-``--record``.
+``--record``: SIGNOFF OPEN, 26 checks passed, ``electrical`` open.
 
 Result
 ======

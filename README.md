@@ -14,9 +14,10 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 **Status: not signed off.** `make signoff` rebuilt the block from a clean
 checkout to GDS and ran the whole sign-off on it (run r10, commit
 `653d521`, sign-off rerun at `60b29be` with the pending rows brought up to
-date). Setup and hold in both modes at SS, TT and FF, clock-pin slew, port
-skew, static IR drop, DRC, LVS and routing pass. One check is open: slew at
-SS on 79 pins (worst 486 ps against 320). The project's clock report also
+date): SIGNOFF OPEN, 26 checks passed, `electrical` open. Setup and hold in
+both modes at SS, TT and FF, clock-pin slew, port skew, static IR drop, DRC,
+LVS and routing pass. The open check is slew at SS on 79 pins (worst 486 ps
+against 320). The project's clock report also
 finds three west port registers 37 ps from their edge's mean, against 30.
 Both stand in `signoff/pending`.
 
