@@ -43,8 +43,8 @@ R7    Reset edges were stated at the pins, not at the          medium   Each res
       synchronized edges.                                               and end at the third edge after the pin changes.             ``both_resets``
 R8    Stash and in-hand compares ignored ``b1``.               low      Stash, in-hand and identity compares include ``b1``.         bench run ``commands``
 R9    Tenant and name were folded on every beat.               low      Tenant and name enter the hash with the end beat only.       bench run ``multibeat``
-R10   With ``scan_en`` held at 1 in the flow, shift hold       low      The flow's SDC leaves ``scan_en`` free; the sign-off modes   first whole sign-off run (r08): shift hold
-      behind the clock gates was never repaired.                        hold it by case analysis.                                    at FF -4.9 ps on 3 endpoints, open
+R10   With ``scan_en`` held at 1 in the flow, shift hold       low      The flow's SDC leaves ``scan_en`` free; the sign-off modes   clean rebuild (r10): shift hold at FF
+      behind the clock gates was never repaired.                        hold it by case analysis.                                    +3.8 ps, pass
 R11   A result bank without a VDD and a VSS strap on M9 over   medium   The M9 pitch puts both straps over every macro, and every    clean rebuild (r09): grid passes, ir
       it has no supply path.                                            M8 strap over a bank lands on its M4 stripes.                1.94%, pass
 ===== ======================================================== ======== ============================================================ ============================================
