@@ -17,9 +17,10 @@ checkout to GDS and ran the whole sign-off on it (run r10, commit
 date): SIGNOFF OPEN, 26 checks passed, `electrical` open. Setup and hold in
 both modes at SS, TT and FF, clock-pin slew, port skew, static IR drop, DRC,
 LVS and routing pass. The open check is slew at SS on 79 pins (worst 486 ps
-against 320). The project's clock report also
-finds three west port registers 37 ps from their edge's mean, against 30.
-Both stand in `signoff/pending`.
+against 320). The project's clock report also finds three west port
+registers 37 ps from their edge's mean, against 30. Both stand in
+`signoff/pending`. The rebuild stopped once at the tree stage and went on
+from there after the fix; `runs/r10_clock_leaves.rst` gives the details.
 
 ## Targets and results
 
@@ -101,6 +102,7 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | rebuilds to GDS, runs `signoff` and the project's own scripts with their negative runs (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make repair` | hold and slew repair on the routed block, in `build/eco_repair` |
+| `make picture` | scales the finish stage's routing view into `runs/fortore_hmm_routed.png` |
 
 ## Layout of the repository
 
