@@ -49,8 +49,28 @@ has no access left. The sign-off notes describe the same stop and two
 remedies: destroy the wires of the nets on such pins as well, or destroy
 every signal wire and route the whole block again from its guides.
 
+Second attempt
+==============
+
+The first remedy was then tried on a fresh copy of the same database: the
+nets of every cell within one row and 2 um of a changed cell also lost their
+wires. The repair itself gave the same figures, and the route took 10,983
+nets instead of 996.
+
+.. code-block:: text
+
+   Repair: 511 cells added, moved or resized, 5637 beside them, 10983 nets to route
+   [INFO DRT-0199]   Number of violations = 27557.
+       Completing 60% with 13653 violations.
+
+The first iteration ended with 27,557 markers, and 35 minutes later the
+second had reached 60% with 13,653. The attempt was stopped there, so it
+shows only that the wider rip-up gets past the first stop; at this rate it
+would take about as long as routing the whole block again.
+
 Not checked
 ===========
 
 No repaired database was written, so there is no GDS or sign-off figure
-after repair. Neither remedy was tried in this session.
+after repair. Routing the whole block again from its guides, the second
+remedy, was not tried.
