@@ -63,10 +63,11 @@ nets instead of 996.
    [INFO DRT-0199]   Number of violations = 27557.
        Completing 60% with 13653 violations.
 
-The first iteration ended with 27,557 markers, and 35 minutes later the
-second had reached 60% with 13,653. The attempt was stopped there, so it
-shows only that the wider rip-up gets past the first stop; at this rate it
-would take about as long as routing the whole block again.
+The first iteration ended with 27,557 markers, and the second reached 60%
+with 13,653 after 25 minutes. The attempt was stopped there, before the
+third iteration in which the first attempt had stopped, so it does not show
+whether the wider rip-up avoids DRT-1231. At this rate it takes about as
+long as routing the whole block again.
 
 Not checked
 ===========
