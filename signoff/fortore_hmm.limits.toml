@@ -79,3 +79,9 @@ max = 0
 [[goal]]
 figure = "bench_insert_step_cycles"
 max = 2.0
+
+# outline at RTL freeze: 1.6:1 die, west and east short, 50% starting
+# utilization of the first synthesis (211.68 x 132.30 um)
+[[goal]]
+figure = "die_area_um2"
+max = 28010
