@@ -31,7 +31,7 @@ floorplan_inputs = flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                    flow/parasitics.tcl
 place_inputs     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 cts_inputs       = flow/cts_setup.tcl flow/cts_repair.tcl
-route_inputs     = flow/route_layers.tcl
+route_inputs     = flow/route_layers.tcl flow/route_slew.tcl
 finish_inputs    =
 
 # Settings in flow/config.mk count for their own stage and every later one.

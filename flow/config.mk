@@ -131,4 +131,5 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 #==============================================================================
 # Routing
 #==============================================================================
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_slew.tcl

@@ -72,11 +72,11 @@ foreach inst [$block getInsts] {
 #==============================================================================
 # Port registers
 #==============================================================================
-# Port budgets count from the mean register arrival. A register on a port
-# path that arrives far from the mean is moved to the net, among its own
-# clock path's upper nets and the nearby leaves behind the same clock gate,
-# whose arrival lies nearest the mean. Arrivals are the late ones at the slow
-# corner.
+# Port budgets count from the mean register arrival, and the port registers
+# of each edge must arrive together. A port register that arrives far from
+# its edge's mean is moved to the net, among its own clock path's upper nets
+# and the nearby leaves behind the same clock gate, whose arrival lies
+# nearest that mean. Arrivals are the late ones at the slow corner.
 proc clock_source {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -104,13 +104,25 @@ proc net_driver {net} {
 proc port_registers {} {
   set found {}
   foreach pin [get_fanout -from [get_ports hdr_in_*] -endpoints_only -flat] {
-    dict set found [$pin instance] 1
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    dict set found [$pin instance] west
   }
   foreach pin [get_fanin -to [get_ports res_out_*] -startpoints_only -flat] {
-    if {[$pin is_top_level_port]} continue
-    dict set found [$pin instance] 1
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "CLK"} continue
+    dict set found [$pin instance] east
   }
-  return [dict keys $found]
+  return $found
+}
+
+# mean late arrival of the port registers of each edge
+proc edge_means {registers} {
+  set times {}
+  dict for {register edge} $registers {
+    set clk [[sta::sta_to_db_inst $register] findITerm CLK]
+    if {$clk eq "NULL"} continue
+    dict lappend times $edge [late_arrival $clk]
+  }
+  return [dict map {edge values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
 }
 
 proc late_arrival {iterm} {
@@ -132,7 +144,6 @@ proc balance_port_registers {clock limit radius} {
     dict set own_arrival $iterm $time
     dict lappend arrival [$iterm getNet] $time
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $own_arrival]] / [dict size $own_arrival]}]
   set leaves {}
   dict for {net times} $arrival {
     set driver [net_driver $net]
@@ -143,18 +154,44 @@ proc balance_port_registers {clock limit radius} {
                             [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
   }
 
+  set registers [port_registers]
+  set edge_mean [edge_means $registers]
+
+  # the clock gate or port behind most registers of each edge
+  set counts {}
+  dict for {register edge} $registers {
+    set clk [[sta::sta_to_db_inst $register] findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    dict incr counts [list $edge [clock_source [$clk getNet]]]
+  }
+  set majority {}
+  foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    lassign $key edge source
+    if {![dict exists $majority $edge]} { dict set majority $edge $source }
+  }
+
   set moved 0
   set worst 0.0
   set added {}
-  foreach register [port_registers] {
+  set buffered {}
+  dict for {register edge} $registers {
     set inst [sta::sta_to_db_inst $register]
     set clk [$inst findITerm CLK]
     if {$clk eq "NULL" || ![dict exists $own_arrival $clk]} continue
     set own [dict get $own_arrival $clk]
-    set off [expr {abs($own - $mean)}]
-    if {$off <= $limit} continue
     set net [$clk getNet]
     set source [clock_source $net]
+
+    # The west registers behind the field gate read 18 ps later against the
+    # ungated tree in this estimate than at sign-off (r10: +19 ps here, +37
+    # ps there), so a west register off that gate aims that far ahead of
+    # the mean.
+    set mean [dict get $edge_mean $edge]
+    if {$edge eq "west" && $source ne [dict get $majority west]} {
+      set mean [expr {$mean - 18.0}]
+    }
+    set off [expr {abs($own - $mean)}]
+    if {$off <= $limit} continue
     set box [$inst getBBox]
     set inst_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set inst_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -168,6 +205,7 @@ proc balance_port_registers {clock limit radius} {
       if {abs($x - $inst_x) + abs($y - $inst_y) > $radius * $dbu} continue
       lappend candidates [list $leaf $time]
     }
+    set uppers {}
     set upper $net
     for {set level 0} {$level < 3} {incr level} {
       set driver [net_driver $upper]
@@ -178,6 +216,7 @@ proc balance_port_registers {clock limit radius} {
       set box [[$above getInst] getBBox]
       if {abs(([$box xMin] + [$box xMax]) / 2 - $inst_x) + abs(([$box yMin] + [$box yMax]) / 2 - $inst_y) > 2 * $radius * $dbu} continue
       lappend candidates [list $upper [late_arrival $above]]
+      lappend uppers [list $upper [late_arrival $above]]
     }
 
     set best ""
@@ -192,7 +231,27 @@ proc balance_port_registers {clock limit radius} {
     }
     set name [get_full_name $register]
     if {$best eq ""} {
-      utl::report [format "CTS: port register %s stays %+.1f ps off the mean" $name [expr {$own - $mean}]]
+      # A late register with no nearer net takes a buffer of its own on the
+      # upper net whose arrival lies about one buffer and its wire (50 ps at
+      # the slow corner) ahead of the mean.
+      set buffer_delay 50.0
+      set upper_best ""
+      foreach candidate $uppers {
+        lassign $candidate target time
+        if {$time >= $mean || $own <= $mean} continue
+        if {$upper_best eq "" || abs($time + $buffer_delay - $mean) < abs($upper_time + $buffer_delay - $mean)} {
+          set upper_best $target
+          set upper_time $time
+        }
+      }
+      if {$upper_best ne "" && abs($upper_time + $buffer_delay - $mean) + 5.0 < $off} {
+        dict lappend buffered $upper_best [list $clk $inst_x $inst_y]
+        utl::report [format "CTS: port register %s %+.1f ps off the %s mean, to a buffer on %s (%.1f ps)" \
+                       $name [expr {$own - $mean}] $edge [$upper_best getName] $upper_time]
+        incr moved
+        continue
+      }
+      utl::report [format "CTS: port register %s stays %+.1f ps off the %s mean" $name [expr {$own - $mean}] $edge]
       set worst [expr {max($worst, $off)}]
       continue
     }
@@ -200,8 +259,14 @@ proc balance_port_registers {clock limit radius} {
     $clk connect $best
     dict incr added $best
     incr moved
-    utl::report [format "CTS: port register %s from %+.1f ps to about %.1f ps off the mean, on %s" \
-                   $name [expr {$own - $mean}] $best_off [$best getName]]
+    utl::report [format "CTS: port register %s from %+.1f ps to about %.1f ps off the %s mean, on %s" \
+                   $name [expr {$own - $mean}] $best_off $edge [$best getName]]
+  }
+  set count 0
+  dict for {net group} $buffered {
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
+    buffer_sinks $net [lmap entry $group {lindex $entry 0}] $x $y port_[incr count]
   }
   utl::report [format "CTS: %d port registers moved; %.1f ps the largest offset left unmoved" $moved $worst]
 }
@@ -209,24 +274,27 @@ proc balance_port_registers {clock limit radius} {
 proc report_port_registers {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set times {}
-  set registers {}
   foreach pin [dict keys $pins] {
     lappend times [get_property $pin arrival_max_rise]
-    dict set registers [sta::sta_to_db_pin $pin] 1
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set worst 0.0
-  set at ""
-  foreach register [port_registers] {
-    set clk [[sta::sta_to_db_inst $register] findITerm CLK]
-    if {$clk eq "NULL" || ![dict exists $registers $clk]} continue
-    set off [expr {abs([late_arrival $clk] - $mean)}]
-    if {$off > $worst} {
-      set worst $off
-      set at [get_full_name $register]
+  set registers [port_registers]
+  dict for {edge edge_mean} [edge_means $registers] {
+    set worst 0.0
+    set at ""
+    dict for {register side} $registers {
+      if {$side ne $edge} continue
+      set clk [[sta::sta_to_db_inst $register] findITerm CLK]
+      if {$clk eq "NULL"} continue
+      set off [expr {abs([late_arrival $clk] - $edge_mean)}]
+      if {$off > $worst} {
+        set worst $off
+        set at [get_full_name $register]
+      }
     }
+    utl::report [format "CTS: %s port registers within %.1f ps of their mean %.1f ps (all registers %.1f ps), worst %s" \
+                   $edge $worst $edge_mean $mean $at]
   }
-  utl::report [format "CTS: port registers within %.1f ps of the mean late arrival %.1f ps, worst %s" $worst $mean $at]
 }
 
 #==============================================================================
@@ -406,11 +474,15 @@ estimate_parasitics -placement
 #==============================================================================
 # Port register offsets
 #==============================================================================
-# Offsets over 20 ps are moved, to nets within 40 um (upper nets 80 um), at
-# most three to a net. After routing the offsets grew by about half again
-# (r06: 48 ps at placement, 79 ps at sign-off), and the limit is 62.5 ps.
+# Each port register is held to the mean of its own edge. Offsets over 12 ps
+# are moved, to nets within 40 um (upper nets 80 um), at most three to a net.
+# Against the mean of the whole clock, 20 ps here left three west registers
+# 37 ps from the west mean at sign-off, over the 30 ps limit (r10).
+# A second pass takes the registers that the first one's moves pushed out.
 report_port_registers clk_core
-balance_port_registers clk_core 20.0 40
+balance_port_registers clk_core 12.0 40
+estimate_parasitics -placement
+balance_port_registers clk_core 12.0 40
 estimate_parasitics -placement
 report_port_registers clk_core
 
