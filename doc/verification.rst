@@ -62,14 +62,23 @@ that one constant. Each edge
 of either clock is evaluated from the values held before it, and a value that
 crosses between domains is read as it stands at the other domain's edge.
 
+The model is built for A0 or for B0. In B0 it also holds bit 0 of
+``CONTROL``, which a ring reset clears, and the core's copy of it, which is
+loaded with the staging words when a command is taken. With the copy set, an
+eviction takes the first way of lowest priority found cyclically from way
+``rr``, starting at way ``rr`` itself, and the pointer still advances by one.
+With the copy clear, the B0 model behaves exactly as the A0 model, and every
+A0 case file is rebuilt bit for bit with the B0 code in place.
+
 The model checks itself while the cases are generated.
 
 * After every core edge each rule identity is in at most one place among the
   banks, the stash and the in-hand entry, and the number of stored rules
   equals the rules committed by completed commands plus the one add in
   progress. Every 512 edges the placement index is checked against a full scan.
-* Every add is first planned by a separate functional cuckoo insert, and its
-  result, eviction count and stash use must agree with the cycle model.
+* Every add is first planned by a separate functional cuckoo insert under the
+  same victim rule, and its result, eviction count and stash use must agree
+  with the cycle model.
 * No staging register is read, and no command is taken, before its staging
   words have been written.
 * The rule, stash and failed-add counters change only at edges that the
@@ -85,7 +94,7 @@ The model checks itself while the cases are generated.
 Each run has four files, each starting with a comment line that names the
 generator. ``python3 model/generate_cases.py`` rebuilds all of them bit for
 bit from fixed seeds, and ``python3 model/generate_cases.py NAME`` one run.
-Together they take about 6 MB. The testbench holds at most 131,072 core
+Together they take about 8 MB. The testbench holds at most 131,072 core
 cycles, 32,768 ring cycles and 4,096 beats in one run.
 
 =============== ======== =============================================================================
@@ -142,15 +151,9 @@ clear            S5
 random
 ================ ========================== ==========================================
 
-Case S6 concerns the B0 victim policy, which is not built yet, so the A0
-testbench does not cover it. The B0 bench adds a run for it: with the policy
-enable set, full buckets whose priorities tie on ways away from the pointer
-(for example priorities 3, 7, 3 and 9 with the pointer at way 1, where way 2
-is the victim), ties that include the pointer's own way, and no tie at all,
-each checked by the lookups that follow the walk; and a toggle of the enable
-in every ring cycle of a stalled walk, which must keep the policy copied when
-the add was taken. Finding R4 and the physical findings R10 and R11 are
-covered by the flow and the sign-off runs.
+Case S6 concerns the B0 victim policy and is covered by the B0 run
+``b0_policy`` (section 5). Finding R4 and the physical findings R10 and R11
+are covered by the flow and the sign-off runs.
 
 4.1 workload
 ------------
@@ -309,7 +312,116 @@ delete absent identities, write and read back staging registers, read the
 counters and send multi-beat headers, all under random bursts with gaps. The
 rule, stash and failed-add counters are read while every command runs.
 
-5 Figures
+5 B0 bench
+==========
+
+B0 is verified with the same testbench, replaying cases that the model
+generates for revision B0, so the bench needs no change. The B0 sign-off
+configuration ``design_b0.json`` compiles the patched RTL copy that
+``make b0-src`` writes to ``build/b0/src/`` and has the twelve runs listed
+below.
+
+================== ===========================================================================
+Run                Content
+================== ===========================================================================
+b0_policy          victim rigs, ``CONTROL`` in stalled walks and after each reset, sustained
+                   fill with the policy set (review case S6)
+b0_ring_registers  the stimulus of ``ring_registers`` with the frames that B0 returns
+ten A0 runs        workload, multibeat, commands, fill, walk_bursts, step_rate, core_reset,
+                   ring_reset, clear and random, with ``CONTROL`` left at 0
+================== ===========================================================================
+
+The A0 run ``both_resets`` has no room among the twelve. ``make b0-bench``
+runs it on the patched RTL, built with Verilator as the sign-off bench builds
+it, and fails if it fails. The A0 run ``ring_registers`` writes 1 to
+``CONTROL``, which reads back in B0 and sets the policy for its later walk,
+so B0 replays its stimulus as ``b0_ring_registers``. The expected frames of
+the two differ only in the three ``CONTROL`` reads, because the walk of that
+run stays in one closed bucket pair and ends in the stash under either
+policy.
+
+5.1 Victim rigs
+---------------
+
+Every victim case of ``b0_policy`` is built around one table-A row x. Ways 0
+to 3 of A[x] hold rules of chosen priorities, whose table-B buckets are
+B[x ^ 1] to B[x ^ 4]. The bucket of the expected victim is left empty, and
+those of the three other ways are filled with rules whose table-A bucket is
+also A[x]. The rule then added, the walker, has its table-B bucket B[x ^ 5]
+filled in the same way. The walker's add therefore ends after exactly one
+eviction when the expected way is taken. Any other first victim goes to a
+full bucket whose own victim returns to A[x], so the walk takes three
+evictions or more. It takes 64 and ends in the stash when the wrong choice
+never comes back to the expected way, which is the case for the pointer alone
+whenever the victim lies an odd number of ways from it, as in S6.
+
+A wrong victim shows at the ports. ``STATUS`` is read in every ring cycle
+while the add runs, and shows busy for at least two more evictions (5 ns,
+more than one ring cycle). When the walk ends in the stash, ``STASH_COUNT``
+reads 1 instead of 0, and every later command moves in time. After each
+walker add, the 21 rules of the rig are looked up and the counters read. The generator
+checks that each rig evicts exactly the expected way and, where the other
+policy would take another way, that its walk takes at least three evictions.
+
+The rigs are listed below in their order in the run. Each walker add
+advances the pointer by one, and a core reset zeroes it.
+
+===== ================= === ============== ====== ============================================
+Row   CONTROL at take   rr  Priorities     Victim Case
+===== ================= === ============== ====== ============================================
+0x10  1                 0   6, 1, 8, 12    1      one lowest way, away from the pointer
+0x20  1                 1   3, 7, 3, 9     2      S6: lowest at ways 0 and 2, way 2 found first
+0x30  1                 2   5, 5, 5, 5     2      all equal: the pointer, as in A0
+0x40  1                 3   2, 9, 6, 2     3      tie on the pointer's way, other lowest way 0
+0x50  1                 0   4, 8, 11, 4    0      tie on the pointer's way, other lowest way 3
+0x60  0                 1   7, 12, 2, 9    1      writes of 1 refused while the walk is held
+0x70  1                 2   8, 3, 12, 10   1      writes of 0 refused while the walk is held
+0x80  1                 3   4, 9, 11, 13   0      ring reset while the walk is held
+0x90  0, ring reset     0   14, 2, 9, 6    0      first add after that ring reset
+0xA0  1, core reset     0   9, 12, 10, 4   3      core reset alone with ``CONTROL`` set
+0xB0  0, both resets    0   13, 5, 2, 8    0      both resets with ``CONTROL`` set
+===== ================= === ============== ====== ============================================
+
+5.2 b0_policy
+-------------
+
+``CONTROL`` reads 0 after power-on. The first five rigs are added with the
+policy set and take the pointer through all four positions.
+
+The walker adds of rows 0x60 to 0x80 are held before their first eviction by
+headers in 300 consecutive cycles, the first of which has its edge t+4 at the
+eviction's edge. During the stall ``STATUS``, ``CONTROL`` and a ``CONTROL``
+write of the other value follow each other, so a write falls in every third
+ring cycle, and every write is refused with ack code pending. In the third
+stall a ring reset of 40 ns takes effect. ``CONTROL`` reads 0 from the end of
+the reset, its writes are still refused because the core is busy, and the
+walk still takes the victim of the policy that it copied. Refused writes
+never change ``CONTROL``, so only this ring reset tells a design that copies
+the enable from one that reads ``CONTROL`` directly. The rig of row 0x90 is
+then added without a ``CONTROL`` write and takes the A0 victim.
+
+``CONTROL`` is then set and a core reset of 40 ns falls with the core idle.
+``CONTROL`` still reads 1, the pointer starts again at 0, and the rig of row
+0xA0 takes the B0 victim. ``CONTROL`` is set once more and both resets fall
+together. ``CONTROL`` reads 0 and the rig of row 0xB0 takes the A0 victim.
+
+The run ends with a sustained fill on the table that a clear command has
+emptied. With the policy set, rules of random priority whose buckets lie in
+rows 0x40 to 0x4F of both tables are added until the fourth add is refused.
+Bursts of one to five headers, over stretches of 40 to 200 cycles, stall many
+of the walks. 145 rules are stored, in 121 of the region's 128 ways and in
+all 24 stash entries, after 1,606 evictions. Each rule is then looked up once
+and must return its own priority and metadata, while the refused rules miss.
+For every stash entry, two deletes that differ from it in one bit of ``b1``
+or of the priority, the bit chosen by the slot, must find nothing. 120 more
+rules outside the region take the rule count to 265. Each rule is then
+deleted and looked up again, and must miss, which a second copy anywhere
+would prevent, and every sixteenth delete is followed by a lookup of all
+remaining rules. The rule, stash and failed-add counters are read while every
+command runs. They read 145, 24 and 4 after the fill and 0, 0 and 4 at the
+end.
+
+6 Figures
 =========
 
 The figures are measured from what the ports show, not taken from the case
@@ -334,7 +446,7 @@ phase of the 20 ns pattern. At two cycles per eviction, 8 evictions take 16
 core cycles, or 20 ns, which is exactly five ring cycles, so the sampling grid
 of the ring adds no error to the difference.
 
-6 Readings of the specification
+7 Readings of the specification
 ===============================
 
 Where the specification allows more than one reading, the model takes the
@@ -355,8 +467,13 @@ following one.
   not visible, because the lookup and hit counters are read only when still.
 * The stash count, like the other counters, reads 0 from the edge at which a
   core reset takes effect.
+* In B0 a core reset alone leaves ``CONTROL`` as it is, because the
+  specification has only the ring reset restore the control register. The
+  core's copy of the enable keeps its value through a core reset, like the
+  copy of the staging words, and is loaded again when the next command is
+  taken, so its value after the reset is never seen.
 
-7 Mutants
+8 Mutants
 =========
 
 The mutant check of the sign-off command was run on the RTL at stash depth 24
@@ -421,7 +538,33 @@ reasons.
   therefore never 3 while the engine decides, and ``operation[1]`` alone
   selects the delete in every reachable state.
 
-8 Status
+On B0 the check was run on the patched RTL with the B0 configuration and five
+draws (seeds 1 to 5). The patch moves the lines of ``insert_engine.v``, so
+the table gives the lines of the patched file.
+
+====== ============ ============== ==================================================
+Seed   All modules  Control logic  Survivor
+====== ============ ============== ==================================================
+1      30 of 30     19 of 20       ``insert_engine.v:304`` (A0 line 299)
+2      30 of 30     19 of 20       ``stash.v:117``
+3      30 of 30     19 of 20       ``insert_engine.v:137`` (A0 line 134)
+4      28 of 30     20 of 20       ``insert_engine.v:137``, ``priority_select.v:27``
+5      30 of 30     20 of 20
+====== ============ ============== ==================================================
+
+Seeds 4 and 5 first left two more survivors, which the A0 bench leaves with
+the same seeds. In ``stash.v:98`` the ``b1`` compare of slot 12 in the
+command match was stuck at 1, and in ``insert_engine.v:413`` bit 8 of the
+rule counter's decrement was stuck at 0. ``b0_policy`` now catches both: its
+stash probes delete identities that differ from each stash entry in one bit
+of ``b1`` or of the priority, and its fill takes the rule count to 265 before
+the deletes. The survivor left, ``priority_select.v:27``, inverts bit 2 of
+slot 17's priority in its compare with slot 2 in the stash winner select.
+The fill run makes every pair of slots meet with either slot ahead, but not
+at every bit of their priorities, and B0 does not touch this logic. It stays
+open.
+
+9 Status
 ========
 
 All twelve runs pass on the RTL at stash depth 24 under Verilator 5.046 in
@@ -429,3 +572,17 @@ about two seconds together, also when every register and memory starts from
 random values or from all ones. The sign-off checks of design, bench, coverage
 (100% of lines and branches) and mutants pass on the RTL. The runs on the
 synthesized and final netlists have not been made yet.
+
+On B0, the twelve runs of ``design_b0.json`` pass on the patched RTL in about
+1.5 seconds together, and ``both_resets`` passes under ``make b0-bench``.
+``ring_registers`` differs on B0 only in its three ``CONTROL`` reads, as
+section 5 explains. Coverage is 100% of lines and branches, and mutants pass
+as section 8 gives. The twelve A0 runs still pass on the A0 RTL with the
+cases that the B0 model rebuilds. Each rig case of ``b0_policy`` and the
+sustained fill were also run alone on nine wrong versions of the patched RTL,
+which were not kept: the victim always at the pointer, the search starting at
+way 0, at the next way or going backwards, the highest priority taken, the
+pointer moved past the victim, ``CONTROL`` read by the engine directly,
+``CONTROL`` written while a command is pending, and ``CONTROL`` kept through
+a ring reset. Each case fails on at least one of them. The B0 runs on the
+synthesized and ECO netlists have not been made.

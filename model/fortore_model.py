@@ -224,6 +224,18 @@ def b1_from_row(table, row, fp):
     return row if table == TABLE_A else row ^ fold(fp)
 
 
+def victim_way(ways, rr, policy):
+    """Victim of a full bucket; B0 takes the first lowest priority from way rr on."""
+    if not policy:
+        return rr
+    lowest = min(rule.prio for rule in ways)
+    for step in range(WAYS):
+        way = (rr + step) % WAYS
+        if ways[way].prio == lowest:
+            return way
+    raise ModelError("no lowest-priority way")
+
+
 Beat = namedtuple("Beat", "valid start end tenant name data")
 IDLE_BEAT = Beat(0, 0, 0, 0, 0, 0)
 
@@ -277,6 +289,7 @@ class Core:
         self.empty_b = [False] * WAYS
         self.evictions = 0
         self.rr = 0
+        self.policy = 0
         self.clear_mode = None
         self.clear_row = 0
         self.ready = 0
@@ -670,6 +683,7 @@ class Core:
         else:
             command["identity"] = None
         self.command = command
+        self.policy = ring.victim_policy()
         self.busy = 1
         self.evictions = 0
         self.events.append(("take", op))
@@ -784,7 +798,7 @@ class Core:
         if not free:
             self.events.append(("stall",))
             return
-        way = self.rr
+        way = victim_way(ways, self.rr, self.policy)
         victim_word = self.table[table][row][way]
         check(victim_word is not None and victim_word == ways[way],
               "step register out of step with the bank")
@@ -842,6 +856,10 @@ class Ring:
     def pending(self):
         return bool(self.req or self.busy_stage_2 or self.ack_stage_2)
 
+    def victim_policy(self):
+        """CONTROL bit 0 as the core copies it; A0 has no such bit."""
+        return self.control & 1 if self.policy_bit else 0
+
     def status_word(self):
         busy = 1 if self.pending() else 0
         return busy | (self.result << 4) | (self.ready_stage_2 << 8)
@@ -852,7 +870,7 @@ class Ring:
         if offset == REG_ID:
             return ID_VALUE
         if offset == REG_CONTROL:
-            return self.control & 1 if self.policy_bit else 0
+            return self.victim_policy()
         if offset in STAGE_REGS:
             value = {REG_STAGE_KEY: self.stage_key, REG_STAGE_FP: self.stage_fp,
                      REG_STAGE_META: self.stage_meta}[offset]
@@ -1002,9 +1020,9 @@ class Sim:
     record holds those inputs and the outputs seen after that edge.
     """
 
-    def __init__(self, station, junk_rng=None):
+    def __init__(self, station, junk_rng=None, policy_bit=False):
         self.core = Core()
-        self.ring = Ring(station)
+        self.ring = Ring(station, policy_bit)
         self.station = station
         self.core_cycle = 0
         self.ring_cycle = 0

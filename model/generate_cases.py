@@ -1142,8 +1142,9 @@ def run_both_resets():
 # 10 Ring registers
 # =============================================================================
 
-def run_ring_registers():
-    run = Run("ring_registers", 0xF, 1010)
+def run_ring_registers(revision="A0"):
+    b0 = revision == "B0"
+    run = Run("b0_ring_registers" if b0 else "ring_registers", 0xF, 1010, policy_bit=b0)
     start(run, ring_junk=0.5)
     rng = run.rng
 
@@ -1153,7 +1154,7 @@ def run_ring_registers():
             run.write(offset, value)
             check(run.read(offset) == value, "staging read-back")
     run.write(fm.REG_CONTROL, 1)
-    check(run.read(fm.REG_CONTROL) == 0, "A0 control reads 0")
+    check(run.read(fm.REG_CONTROL) == (1 if b0 else 0), "control read-back")
     for offset in range(0, 0x40, 4):
         run.read(offset)
     for offset in (0x001, 0x002, 0x003, 0x006, 0x019, 0x030, 0x100, 0x7FC, 0xFFC, 0xFFF):
@@ -1325,6 +1326,235 @@ def run_random():
 
 
 # =============================================================================
+# 13 B0 victim policy
+# =============================================================================
+
+RIG_FOLDS = (0x01, 0x02, 0x03, 0x04, 0x05)
+RIG_PRIORITY = 15
+STALL_CYCLES = 300
+
+
+def victim_rig(run, row, priorities, policy):
+    """Full bucket A[row] in which only the expected victim has a free way to go to.
+
+    Way w holds a rule of the given priority whose other bucket is
+    B[row ^ RIG_FOLDS[w]]. The victim's other bucket stays empty, and those
+    of the other ways and of the walker are filled with rules of A[row]. The
+    walker's add then ends after one eviction, while any other first victim
+    leads back into A[row] and takes three or more.
+    """
+    core = run.sim.core
+    check(core.table[fm.TABLE_A][row].count(None) == fm.WAYS
+          and all(core.table[fm.TABLE_B][row ^ fold].count(None) == fm.WAYS for fold in RIG_FOLDS),
+          "%s: rows of rig 0x%02X in use" % (run.name, row))
+    bucket = [run.chosen_rule(row, RIG_FOLDS[way], prio) for way, prio in enumerate(priorities)]
+    load(run, bucket)
+    check(core.table[fm.TABLE_A][row] == bucket, "%s: rig bucket out of order" % run.name)
+
+    # every way but the victim leads to a full bucket
+    victim = fm.victim_way(bucket, core.rr, policy)
+    blockers = []
+    for index, fold in enumerate(RIG_FOLDS):
+        if index != victim:
+            blockers += closed_pair(run, row, fold, fm.WAYS, RIG_PRIORITY)
+    load(run, blockers)
+    walker = run.chosen_rule(row, RIG_FOLDS[fm.WAYS], RIG_PRIORITY)
+
+    # one eviction, and three or more under the other policy where its victim differs
+    plan = plan_add(core, walker, policy)
+    check(plan == (fm.RESULT_ADDED, 1, False), "%s: rig 0x%02X plans %r" % (run.name, row, plan))
+    if fm.victim_way(bucket, core.rr, 1 - policy) != victim:
+        other = plan_add(core, walker, 1 - policy)
+        check(other[1] >= 3, "%s: rig 0x%02X does not tell the policies apart" % (run.name, row))
+    return bucket + blockers, walker, victim
+
+
+def check_victim(run, begin, row, victim):
+    evictions = find_events(run, "evict", begin)
+    check(len(evictions) == 1 and evictions[0][1][1:4] == (fm.TABLE_A, row, victim),
+          "%s: rig 0x%02X evicted %r, expected way %d" % (run.name, row, evictions, victim))
+
+
+def victim_case(run, row, priorities, policy, write_control=True):
+    """Walker add on a rig, under CONTROL as written here or as left by a reset."""
+    if write_control:
+        run.write(fm.REG_CONTROL, policy)
+    check(run.read(fm.REG_CONTROL) == policy, "%s: CONTROL before rig 0x%02X" % (run.name, row))
+    rules, walker, victim = victim_rig(run, row, priorities, policy)
+    begin = run.sim.core_cycle
+    run.add(walker, fm.RESULT_ADDED)
+    check_victim(run, begin, row, victim)
+    outputs = run.sweep(rules + [walker])
+    check(all(output.hit for output in outputs), "%s: rig 0x%02X lost a rule" % (run.name, row))
+    run.check_counters(rules=len(run.sim.core.reference), stash=0, failed=0)
+
+
+def stalled_victim_case(run, row, priorities, policy, ring_reset=False):
+    """Walker add held before its first eviction by a header in every cycle.
+
+    CONTROL is written to the other value in every third ring cycle of the
+    stall and must be refused. A ring reset in the stall clears CONTROL but
+    not the copy that the walk was taken with.
+    """
+    sim = run.sim
+    rng = run.rng
+    run.write(fm.REG_CONTROL, policy)
+    rules, walker, victim = victim_rig(run, row, priorities, policy)
+    run.wait_idle()
+    run.issue(fm.OP_ADD, walker)
+    begin = sim.core_cycle
+    start_edge, _twin = predict(run, "walk_start", 100)
+    check(start_edge is not None and start_edge - 3 > sim.core_cycle,
+          "%s: walk start of rig 0x%02X too close" % (run.name, row))
+
+    # headers claim every edge from the walk's first eviction on
+    first = start_edge - 3
+    run.stream(first, [run.header_beat(rng.choice(rules)) for _ in range(STALL_CYCLES)])
+    reset_cycle = None
+    expected = policy
+    while sim.core_cycle < first + STALL_CYCLES - 16:
+        if ring_reset and reset_cycle is None and sim.core_cycle > first + 60:
+            reset_cycle = sim.ring_cycle + 2
+            run.ring_reset_at(reset_cycle)
+            run.idle_ring(14)
+            expected = 0
+        check(run.status() & 1, "%s: stalled walk not busy" % run.name)
+        check(run.read(fm.REG_CONTROL) == expected, "%s: CONTROL changed in the stall" % run.name)
+        run.write(fm.REG_CONTROL, 1 - expected, fm.ACK_PENDING)
+    check(not find_events(run, "evict", begin), "%s: walk moved in the stall" % run.name)
+    word = run.wait_idle()
+    result = fm.RESULT_NONE if ring_reset else fm.RESULT_ADDED
+    check(word >> 4 & 0xF == result, "%s: stalled walk result %d" % (run.name, word >> 4 & 0xF))
+    check(run.read(fm.REG_CONTROL) == expected, "%s: CONTROL after the stall" % run.name)
+    check_victim(run, begin, row, victim)
+    outputs = run.sweep(rules + [walker])
+    check(all(output.hit for output in outputs), "%s: rig 0x%02X lost a rule" % (run.name, row))
+    run.check_counters(rules=len(sim.core.reference), stash=0, failed=0)
+
+
+def run_b0_policy():
+    run = Run("b0_policy", 0xB, 1313, policy_bit=True)
+    start(run)
+    core = run.sim.core
+    check(run.read(fm.REG_CONTROL) == 0, "CONTROL after power-on")
+
+    # one victim rig for each pointer position: a single lowest way away from
+    # the pointer, the review case S6, all four equal, ties on the pointer's way
+    for row, rr, priorities in ((0x10, 0, (6, 1, 8, 12)),
+                                (0x20, 1, (3, 7, 3, 9)),
+                                (0x30, 2, (5, 5, 5, 5)),
+                                (0x40, 3, (2, 9, 6, 2)),
+                                (0x50, 0, (4, 8, 11, 4))):
+        check(core.rr == rr, "pointer at %d before rig 0x%02X" % (core.rr, row))
+        victim_case(run, row, priorities, 1)
+
+    # CONTROL writes refused during a stalled walk, which keeps the policy it
+    # was taken with, also through a ring reset
+    stalled_victim_case(run, 0x60, (7, 12, 2, 9), 0)
+    stalled_victim_case(run, 0x70, (8, 3, 12, 10), 1)
+    stalled_victim_case(run, 0x80, (4, 9, 11, 13), 1, ring_reset=True)
+
+    # after the ring reset CONTROL reads 0 and the next add runs under A0
+    victim_case(run, 0x90, (14, 2, 9, 6), 0, write_control=False)
+
+    # a core reset alone leaves CONTROL set and zeroes the pointer
+    run.write(fm.REG_CONTROL, 1)
+    run.core_reset_at(run.next_core(4))
+    run.sim.run_core(40)
+    run.wait_core_ready()
+    check(core.rr == 0, "pointer after the core reset")
+    victim_case(run, 0xA0, (9, 12, 10, 4), 1, write_control=False)
+
+    # both resets together clear CONTROL
+    run.write(fm.REG_CONTROL, 1)
+    fall = run.next_core(4)
+    run.core_reset_at(fall)
+    run.ring_reset_at(int((fm.core_edge_ps(fall) - fm.RING_FIRST_PS) // fm.RING_PERIOD_PS) + 1)
+    run.sim.run_core(40)
+    run.wait_core_ready()
+    check(core.rr == 0, "pointer after both resets")
+    victim_case(run, 0xB0, (13, 5, 2, 8), 0, write_control=False)
+    verify_all(run)
+
+    # sustained fill on an empty table
+    run.watch = COMMAND_COUNTERS
+    run.command(fm.OP_CLEAR, expect=fm.RESULT_CLEARED)
+    sustained_fill(run)
+    run.finish()
+    return run
+
+
+def sustained_fill(run):
+    """Random priorities into a 16-row region with the policy set, up to the
+    fourth refusal, then every rule looked up, deleted and looked up again."""
+    rng = run.rng
+    core = run.sim.core
+    check(not core.where, "table not empty before the fill")
+    run.write(fm.REG_CONTROL, 1)
+    base, size = 0x40, 16
+    added = []
+    refused = []
+    traffic_end = 0
+    while len(refused) < 4:
+        check(len(added) + len(refused) < 400, "region never filled")
+        if added and traffic_end < run.sim.core_cycle and rng.random() < 0.3:
+            first = run.next_core(rng.randint(2, 12))
+            traffic_end = burst_traffic(run, first, first + rng.randint(40, 200), added,
+                                        miss_rate=0.05)
+        rule = run.chosen_rule(base + rng.randrange(size), rng.randrange(size))
+        if run.add(rule) == fm.RESULT_TABLE_FULL:
+            refused.append(rule)
+        else:
+            added.append(rule)
+    run.sim.run_core(max(0, traffic_end - run.sim.core_cycle) + 10)
+    check(set(core.where) == set(fm.identity(rule) for rule in added),
+          "stored rules differ from those added")
+    check(core.stash_count() == fm.STASH_DEPTH, "stash not full at the refusal")
+    failed = core.failed_count
+
+    # every rule once, refused rules not at all
+    outputs = run.sweep(added + refused)
+    for rule, output in zip(added + refused, outputs):
+        wanted = (1, rule.prio, rule.meta) if rule in added else (0, 0, 0)
+        check((output.hit, output.prio, output.meta) == wanted, "fill lookup of %r" % (rule,))
+    run.check_counters(rules=len(added), stash=fm.STASH_DEPTH, failed=failed)
+
+    # deletes that differ from a stash entry in one bit of b1 or of the
+    # priority find nothing, whichever slot the entry is in
+    for slot, entry in enumerate(list(core.stash)):
+        for probe in (entry._replace(b1=entry.b1 ^ (1 << slot % 8)),
+                      entry._replace(prio=entry.prio ^ (1 << slot % 4))):
+            check(fm.identity(probe) not in core.where, "probe identity stored")
+            run.delete(probe, fm.RESULT_NOT_FOUND)
+
+    # rules outside the region take the rule count past 256
+    while len(core.reference) < 265:
+        row = 0x80 + rng.randrange(0x80)
+        other = run.chosen_rule(row, rng.randrange(256))
+        if 0x40 <= fm.alternate(other) < 0x50:
+            continue
+        if run.add(other) == fm.RESULT_TABLE_FULL:
+            refused.append(other)
+        else:
+            added.append(other)
+    failed = core.failed_count
+
+    # each rule deleted, then missed: a second copy anywhere would still hit
+    order = list(added)
+    rng.shuffle(order)
+    for count, rule in enumerate(order):
+        run.delete(rule, fm.RESULT_DELETED)
+        check(not run.sweep([rule])[0].hit, "deleted rule still hits")
+        if count % 16 == 15:
+            verify_all(run)
+    run.check_counters(rules=0, stash=0, failed=failed)
+
+
+def run_b0_ring_registers():
+    return run_ring_registers("B0")
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -1341,6 +1571,8 @@ RUNS = (
     run_ring_registers,
     run_clear,
     run_random,
+    run_b0_policy,
+    run_b0_ring_registers,
 )
 
 
@@ -1355,7 +1587,7 @@ def main():
         latencies = run.latencies()
         check(latencies == {8}, "%s: latency %r" % (run.name, latencies))
         core_count, ring_count, beat_count = run.write_files(CASES)
-        print("%-14s core %6d  ring %5d  beats %5d  plusargs +test=%s"
+        print("%-17s core %6d  ring %5d  beats %5d  plusargs +test=%s"
               % (run.name, core_count, ring_count, beat_count, run.name))
 
 

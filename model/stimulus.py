@@ -48,11 +48,12 @@ def fp_with_fold(rng, wanted):
 class Shadow:
     """Tables, stash and pointer of a core, changed by functional adds."""
 
-    def __init__(self, core):
+    def __init__(self, core, policy=0):
         self.core_table = core.table
         self.rows = {}
         self.stash = list(core.stash)
         self.rr = core.rr
+        self.policy = policy
 
     def bucket(self, table, row):
         slot = (table, row)
@@ -89,8 +90,9 @@ class Shadow:
             if evictions == fm.MAX_EVICTIONS:
                 self.stash[self.stash.index(None)] = hand
                 return fm.RESULT_ADDED, evictions, True
-            victim = ways[self.rr]
-            ways[self.rr] = hand
+            way = fm.victim_way(ways, self.rr, self.policy)
+            victim = ways[way]
+            ways[way] = hand
             hand = victim
             self.rr = (self.rr + 1) & 3
             evictions += 1
@@ -98,9 +100,9 @@ class Shadow:
             row = row ^ fm.fold(victim.fp)
 
 
-def plan_add(core, rule):
+def plan_add(core, rule, policy=0):
     """Outcome of an add on the core as it stands."""
-    return Shadow(core).add(rule)
+    return Shadow(core, policy).add(rule)
 
 
 # =============================================================================
@@ -108,11 +110,11 @@ def plan_add(core, rule):
 # =============================================================================
 
 class Run:
-    def __init__(self, name, station, seed):
+    def __init__(self, name, station, seed, policy_bit=False):
         self.name = name
         self.station = station
         self.rng = random.Random(seed)
-        self.sim = fm.Sim(station, junk_rng=random.Random(seed ^ 0x5A5A))
+        self.sim = fm.Sim(station, junk_rng=random.Random(seed ^ 0x5A5A), policy_bit=policy_bit)
         self.flags = 0
         self.step_counts = (0, 0)
         self.header_cache = {}
@@ -224,7 +226,8 @@ class Run:
 
     def add(self, rule, expect=None):
         """Add with idle banks, checked against the functional planner."""
-        planned, evictions, into_stash = plan_add(self.sim.core, rule)
+        planned, evictions, into_stash = plan_add(self.sim.core, rule,
+                                                  self.sim.ring.victim_policy())
         if expect is not None:
             check(planned == expect, "%s: planner gives %d for %r, expected %d"
                   % (self.name, planned, rule, expect))
