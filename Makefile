@@ -145,3 +145,4 @@ FORCE:
 #==============================================================================
 include mk/verify.mk
 include mk/signoff_scripts.mk
+include mk/views.mk

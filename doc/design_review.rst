@@ -71,7 +71,7 @@ S4    STATUS read idle with the old result right after a       medium   Busy is 
       COMMAND write.                                                    level; the result reads none from the accepted write.
 S5    A clear command under traffic had two readings: owning   medium   A clear owns every bank for 256 edges and empties the        bench run ``clear``
       the banks or waiting for free edges.                              stash at its first; headers whose edge t+4 falls in it miss.
-S6    The B0 tie rule named no victim when the pointer stood   medium   The victim is the first lowest-priority way found            B0 bench run (not yet written)
-      on a way that was not tied.                                       cyclically from the pointer, starting at the pointer's own
-                                                                        way; the pointer advances by one after every eviction.
+S6    The B0 tie rule named no victim when the pointer stood   medium   The victim is the first lowest-priority way found            B0 bench run ``b0_policy``: priorities 3,
+      on a way that was not tied.                                       cyclically from the pointer, starting at the pointer's own   7, 3 and 9 with the pointer at way 1 evict
+                                                                        way; the pointer advances by one after every eviction.       way 2
 ===== ======================================================== ======== ============================================================ ============================================

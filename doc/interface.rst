@@ -141,6 +141,52 @@ Software writes the staging registers, then writes ``COMMAND``, then polls
 The operation codes and result codes are those of the specification,
 section 6.2. For a delete, ``STAGE_META`` is not used.
 
+2.4 Victim policy (B0)
+----------------------
+
+Bit 0 of ``CONTROL`` enables the B0 victim policy of the specification,
+section 12. It resets to 0, so B0 evicts as A0 does until software sets it.
+The register's fields are listed below.
+
+====== ============== ====== ===== ===========================================================
+Bits   Field          Access Reset Meaning
+====== ============== ====== ===== ===========================================================
+0      victim_policy  RW     0     1: each eviction takes the victim by priority (specification,
+                                   section 12); 0: the victim is way ``rr``, as in A0
+31:1   none           RO     0     written data is ignored
+====== ============== ====== ===== ===========================================================
+
+In A0 the register holds no bit. A write is acknowledged as in B0 and has no
+effect, and a read returns 0.
+
+A write to ``CONTROL`` is judged as a staging write is (section 2.1). While a
+command is pending it is refused with ack code pending and the bit keeps its
+value. Otherwise it is acknowledged ok, and a read in the next frame returns
+the new value.
+
+The core copies the bit with the staging words when it takes a command
+(specification, section 8.2), and the command runs under that copy until its
+done edge. A walk in progress therefore keeps its policy whatever happens to
+``CONTROL``. Because ``CONTROL`` cannot be written while a command is
+pending, a command runs under the value that ``CONTROL`` held when its
+``COMMAND`` write was accepted.
+
+A change of the bit shows nothing at the ports until the next add that
+evicts, that is, an add of an absent identity whose two buckets are full
+while a stash entry is free. Lookups, their results and latency, the rate of
+one eviction every two cycles, the command handshake and the timing at every
+port are the same under both settings. The setting changes only which rule
+each eviction displaces. For the same stored rules a lookup returns the same
+result under both settings, but the two settings can leave different rules
+in the stash, so ``STASH_COUNT`` and the add that is first refused as table
+full can differ.
+
+A ring reset clears the bit, and a command already taken keeps its copy. A
+command whose request was high when the ring reset took effect can still be
+taken a few core edges after that ring edge, because the core sees the
+request through its synchronizer. Such a command runs under 0 or under the
+value written before the reset.
+
 3 Requests that meet on one resource
 ====================================
 
@@ -164,7 +210,7 @@ add of the same key with another priority       a new rule; a lookup returns the
 add with both buckets full and the stash full   refused before any write, result table full
 command written during the reset clear          accepted by the ring; the core takes it after the clear
 write to staging, control or COMMAND while      refused with ack code pending; the register keeps its value and the running
-a command is pending                            command keeps the words it copied
+a command is pending                            command keeps the words and, in B0, the policy bit it copied
 read of STATUS right after a COMMAND write      busy 1 and result none from the next frame on
 core reset alone                                lookups in flight are lost; the table is cleared; a request that the ring
                                                 holds is executed after the clear; a ring that saw the acknowledge before
@@ -172,6 +218,8 @@ core reset alone                                lookups in flight are lost; the 
 ring reset alone                                the frame in flight is dropped; a command already taken completes in the core
                                                 and STATUS.busy reads 1 until it has; a command whose request fell at the reset
                                                 runs in full or not at all
+ring reset alone, B0, with a command's request  ``CONTROL`` returns to 0; if the core takes the command, it runs under 0 or
+high                                            under the policy bit written before the reset (section 2.4)
 both resets together                            an empty table, an idle ring, counters and mirror zero
 =============================================== ==============================================================================
 
