@@ -161,61 +161,26 @@ foreach net [signal_nets $block] {
     }
   }
 }
-# A pin of an unchanged cell beside the new ones can lose its access, and
-# the router cannot move the unchanged nets around it (DRT-1231, run r11).
-# So the nets of every cell within a site row and 2 um of a changed cell are
-# routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
-set rows {}
-foreach name [dict keys $changed_insts] {
-  set box [[$block findInst $name] getBBox]
-  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[dict exists $changed_insts [$inst getName]]} continue
-  set box [$inst getBBox]
-  set near 0
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} continue
-    foreach span [dict get $rows $y] {
-      lassign $span x0 x1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
-        set near 1
-        break
-      }
-    }
-    if {$near} break
-  }
-  if {!$near} continue
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 utl::report "Repair: [dict size $changed_insts] cells added, moved or resized,\
-  $neighbours beside them, [dict size $rerouted] nets to route"
+  [dict size $rerouted] nets changed"
 
 #==============================================================================
 # Routing
 #==============================================================================
+# Routing only the changed nets stopped on pins of unchanged cells beside
+# them that lost their access (DRT-1231, run r11), and ripping up the nets of
+# every neighbour (10,983 nets) was no quicker. So every signal wire but the
+# clock tree's is destroyed, and the router routes the block again from the
+# flow's guides, with new guides for the changed nets.
 global_route -end_incremental
 
-# The database still holds the flow's guides for every net. Only the changed
-# nets keep theirs, so track assignment covers those alone.
+set destroyed 0
 foreach net [signal_nets $block] {
-  if {![dict exists $rerouted [$net getName]]} {
-    $net clearGuides
-  }
+  if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
+utl::report "Repair: $destroyed signal wires destroyed, clock wires kept"
 write_db $::env(RESULTS_DIR)/route_repair_placed.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/route_repair_drc.rpt \
