@@ -71,6 +71,126 @@ foreach net [signal_nets $block] {
 }
 
 #==============================================================================
+# Port registers
+#==============================================================================
+# The tree stage balances the port registers on placement estimates, which
+# placed individual registers up to 40 ps from their edge's mean at sign-off
+# although the estimate had them within 17 ps (r12). Here the sign-off
+# extraction gives the arrivals, and a register more than 15 ps from the mean
+# of its edge moves to the leaf net, behind the same clock gate or port and
+# within 40 um, whose registers arrive nearest that mean. A leaf takes three
+# such registers at most, and the moved nets are routed again below.
+proc port_registers {} {
+  set found {}
+  foreach pin [get_fanout -from [get_ports hdr_in_*] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    dict set found [sta::sta_to_db_inst [$pin instance]] west
+  }
+  foreach pin [get_fanin -to [get_ports res_out_*] -startpoints_only -flat] {
+    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "CLK"} continue
+    dict set found [sta::sta_to_db_inst [$pin instance]] east
+  }
+  return $found
+}
+
+proc clock_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_arrival {iterm} {
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  get_property $pin arrival_max_rise
+}
+
+proc balance_ports {limit radius} {
+  set block [ord::get_db_block]
+  set reach [expr {$radius * [$block getDbUnitsPerMicron]}]
+
+  # leaf nets: clock root, driver place and mean register arrival
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    dict lappend leaves [$clk getNet] [clock_arrival $clk]
+  }
+  set leaf_info {}
+  dict for {net times} $leaves {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict set leaf_info $net [list [clock_root $net] {*}[center $driver] \
+                               [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+
+  set registers [port_registers]
+  set times {}
+  dict for {inst edge} $registers {
+    dict lappend times $edge [clock_arrival [$inst findITerm CLK]]
+  }
+  set means [dict map {edge values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+
+  set moved 0
+  set added {}
+  dict for {inst edge} $registers {
+    set name [$inst getName]
+    set clk [$inst findITerm CLK]
+    set own [clock_arrival $clk]
+    set mean [dict get $means $edge]
+    set off [expr {abs($own - $mean)}]
+    if {$off <= $limit} continue
+    set root [clock_root [$clk getNet]]
+    lassign [center $inst] x y
+    set best ""
+    set best_off $off
+    dict for {net info} $leaf_info {
+      lassign $info leaf_root leaf_x leaf_y time
+      if {$net eq [$clk getNet] || $leaf_root ne $root} continue
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+      if {[dict exists $added $net] && [dict get $added $net] >= 3} continue
+      if {abs($time - $mean) + 5.0 < $best_off} {
+        set best $net
+        set best_off [expr {abs($time - $mean)}]
+      }
+    }
+    if {$best eq ""} {
+      utl::report [format "Repair: port register %s stays %+.1f ps off the %s mean" $name [expr {$own - $mean}] $edge]
+      continue
+    }
+    $clk disconnect
+    $clk connect $best
+    dict incr added $best
+    incr moved
+    utl::report [format "Repair: port register %s from %+.1f ps to about %.1f ps off the %s mean, on %s" \
+                   $name [expr {$own - $mean}] $best_off $edge [$best getName]]
+  }
+  utl::report "Repair: $moved port registers moved"
+}
+
+balance_ports 15.0 40
+
+#==============================================================================
 # Repair
 #==============================================================================
 remove_fillers
