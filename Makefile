@@ -33,6 +33,7 @@ place_inputs     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 cts_inputs       = flow/cts_setup.tcl flow/cts_repair.tcl
 route_inputs     = flow/route_layers.tcl flow/route_slew.tcl
 finish_inputs    =
+repair_inputs    = flow/route_repair.tcl flow/route_layers.tcl
 
 # Settings in flow/config.mk count for their own stage and every later one.
 synth_settings     = 1,/^\# Floorplan/
@@ -41,6 +42,7 @@ place_settings     = 1,/^\# Clock tree/
 cts_settings       = 1,$$
 route_settings     = 1,$$
 finish_settings    = 1,$$
+repair_settings    = 1,$$
 
 #==============================================================================
 # Stages
@@ -103,7 +105,8 @@ picture: $(STAMPS)/finish.done
 #==============================================================================
 # Runs on a copy of the final database in a work area of its own, so the
 # flow's results stay as they are. GDS is streamed there as in the finish
-# stage.
+# stage. The repaired database is the one that A0 signs off and B0 starts
+# from.
 REPAIR_HOME  ?= $(CURDIR)/build/eco_repair
 REPAIR_INPUT ?= $(REPAIR_HOME)/6_final.odb
 REPAIR_SPEF  ?= $(CURDIR)/build/signoff/repair_input/parasitics
@@ -117,16 +120,20 @@ REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: repair
-repair: $(STAMPS)/finish.done flow/route_repair.tcl flow/route_layers.tcl
+repair: $(STAMPS)/repair.done
+
+$(STAMPS)/repair.done: $(STAMPS)/finish.done $(STAMPS)/repair.sha
+	rm -rf $(REPAIR_HOME)
 	mkdir -p $(REPAIR_HOME)
 	signoff run signoff/fortore_hmm.toml --only parasitics -j $(NUM_CORES) \
-	  --out $(dir $(REPAIR_SPEF))
+	  -D results=$(RESULTS) --out $(dir $(REPAIR_SPEF))
 	cp $(RESULTS)/6_final.odb $(REPAIR_INPUT)
 	REPAIR_INPUT=$(REPAIR_INPUT) REPAIR_SPEF_SLOW=$(REPAIR_SPEF)/SS.spef \
 	REPAIR_SPEF_FAST=$(REPAIR_SPEF)/FF.spef $(REPAIR_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
 	$(REPAIR_ORFS) do-gds
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.tsv $(REPAIR_RESULTS)/
+	touch $@
 
 #==============================================================================
 # Checks

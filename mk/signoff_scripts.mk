@@ -3,7 +3,7 @@
 ###############################################################################
 
 FLOW_HOME       ?= /opt/orfs/flow
-SCRIPTS_RESULTS ?= $(CURDIR)/build/flow/results/asap7/fortore_hmm/base
+SCRIPTS_RESULTS ?= $(CURDIR)/build/eco_repair/results/asap7/fortore_hmm/base
 SCRIPTS_DB      ?= $(SCRIPTS_RESULTS)/6_final.odb
 SCRIPTS_CHAINS  ?= $(SCRIPTS_RESULTS)/scan_chains.tsv
 SCRIPTS_RUN     ?= $(CURDIR)/build/scripts

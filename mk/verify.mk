@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/fortore_hmm.toml
 SIGNOFF_CORES  ?= 8
 
 # --record writes the whole run's figures to runs/signoff.csv; -D
-# results=FOLDER judges another database, such as the repaired one.
+# results=FOLDER judges another database, such as the flow's own final one.
 SIGNOFF_FLAGS  ?=
 
 #==============================================================================
@@ -45,9 +45,10 @@ ci-early: place
 #==============================================================================
 .PHONY: signoff signoff-run
 
-# Rebuilds the level to GDS, then runs the signoff command and the project's
-# own checks; every part runs even when an earlier one fails.
-signoff: finish
+# Rebuilds A0 to GDS and through the repair stage, then runs the signoff
+# command and the project's own checks; every part runs even when an earlier one
+# fails, and the target fails when any part does.
+signoff: repair
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \

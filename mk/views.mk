@@ -8,7 +8,7 @@ VIEWS_THREADS ?= 4
 # Each revision's final database and sign-off configuration. The sign-off
 # run is pointed at the same database through the configuration's variable
 # results, which the B0 configuration must name as A0's does.
-RESULTS_a0 ?= $(RESULTS)
+RESULTS_a0 ?= $(REPAIR_RESULTS)
 RESULTS_b0 ?= $(CURDIR)/build/b0/eco/results/asap7/fortore_hmm/base
 CONFIG_a0  ?= signoff/fortore_hmm.toml
 CONFIG_b0  ?= signoff/fortore_hmm_b0.toml

@@ -5,8 +5,9 @@
 include = "signoff/fortore_hmm.limits.toml"
 design  = "design.json"
 
+# The signed-off database is the routed block after the repair stage.
 [vars]
-results  = "build/flow/results/asap7/fortore_hmm/base"
+results  = "build/eco_repair/results/asap7/fortore_hmm/base"
 database = "6_final"
 
 [files]
