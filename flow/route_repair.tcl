@@ -186,6 +186,18 @@ proc balance_ports {limit radius} {
                    $name [expr {$own - $mean}] $best_off $edge [$best getName]]
   }
   utl::report "Repair: $moved port registers moved"
+
+  # A leaf buffer left without sinks goes, with its net, since the router
+  # stops on a driver pin that no guide reaches (DRT-0222).
+  foreach net [dict keys $leaf_info] {
+    if {[$net getITermCount] > 1} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      utl::report "Repair: [$inst getName] drives nothing and is removed"
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
 }
 
 balance_ports 15.0 40
