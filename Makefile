@@ -153,3 +153,5 @@ FORCE:
 include mk/verify.mk
 include mk/signoff_scripts.mk
 include mk/views.mk
+include mk/b0.mk
+include mk/b0_bench.mk

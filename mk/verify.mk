@@ -43,10 +43,10 @@ ci-early: place
 #==============================================================================
 # Sign-off
 #==============================================================================
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-b0
 
-# Rebuilds A0 to GDS and through the repair stage, then runs the signoff
-# command and the project's own checks; every part runs even when an earlier one
+# Rebuilds A0 to GDS and through the repair stage, and B0 on it, then runs the signoff command and the
+# project's own checks on both; every part runs even when an earlier one
 # fails, and the target fails when any part does.
 signoff: repair
 	@status=0; \
@@ -54,7 +54,19 @@ signoff: repair
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-negative || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fortore_hmm
+
+# B0 is the ECO on A0's routed block, judged by a configuration of its own.
+SIGNOFF_CONFIG_B0 := signoff/fortore_hmm_b0.toml
+
+signoff-b0: b0
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_B0) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fortore_hmm_b0 || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts SCRIPTS_RESULTS=$(B0_ECO_RESULTS) \
+	  SCRIPTS_RUN=$(CURDIR)/build/scripts_b0 || status=1; \
+	$(MAKE) --no-print-directory b0-bench || status=1; \
+	exit $$status

@@ -57,7 +57,7 @@ views-b0: $(addprefix $(VIEWS_HOME)/b0/,$(VIEWS))
 
 $(VIEWS_HOME)/%/source.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RESULTS_$*)/6_final.odb $(RESULTS_$*)/6_final.gds $(RESULTS_$*)/6_final.v \
+	@sha256sum $(RESULTS_$*)/6_final.odb $(RESULTS_$*)/6_final.gds \
 	  $(CONFIG_$*) > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -70,8 +70,12 @@ $(VIEWS_HOME)/%/source.done: $(VIEWS_HOME)/%/source.sha
 $(VIEWS_HOME)/%/fortore_hmm.gds: $(VIEWS_HOME)/%/source.done
 	cp $(RESULTS_$*)/6_final.gds $@
 
+# The repair stage and the ECO write no netlist, so it comes from the database.
 $(VIEWS_HOME)/%/fortore_hmm.v: $(VIEWS_HOME)/%/source.done
-	cp $(RESULTS_$*)/6_final.v $@
+	mkdir -p $(@D)/logs
+	echo "read_db $(RESULTS_$*)/6_final.odb; write_verilog $@" > $(@D)/logs/netlist.tcl
+	openroad -exit -no_splash -no_init -threads 1 $(@D)/logs/netlist.tcl > $(@D)/logs/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/logs/netlist.log; rm -f $@; exit 1; }
 
 #==============================================================================
 # Parasitics from the sign-off extraction
