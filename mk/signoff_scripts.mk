@@ -6,6 +6,10 @@ FLOW_HOME       ?= /opt/orfs/flow
 SCRIPTS_RESULTS ?= $(CURDIR)/build/eco_repair/results/asap7/fortore_hmm/base
 SCRIPTS_DB      ?= $(SCRIPTS_RESULTS)/6_final.odb
 SCRIPTS_CHAINS  ?= $(SCRIPTS_RESULTS)/scan_chains.tsv
+
+# The repaired block has no flow extraction beside it, so the clock report
+# reads the sign-off command's extraction of the same database.
+SCRIPTS_SPEF    ?= $(CURDIR)/build/signoff/fortore_hmm/parasitics/SS.spef
 SCRIPTS_RUN     ?= $(CURDIR)/build/scripts
 
 OPENROAD_SCRIPT = openroad -exit -no_splash -no_init
@@ -37,7 +41,8 @@ vt-mix:
 	@$(call logged,VT_MIX_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl,$(SCRIPTS_RUN)/vt_mix.log)
 
 clock-report:
-	@$(call logged,CLOCK_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/clock_report.tcl,$(SCRIPTS_RUN)/clock_report.log)
+	@$(call logged,CLOCK_DB=$(SCRIPTS_DB) CLOCK_SPEF=$(SCRIPTS_SPEF) CLOCK_WORK=$(SCRIPTS_RUN)/clock_report \
+	  $(OPENROAD_SCRIPT) scripts/clock_report.tcl,$(SCRIPTS_RUN)/clock_report.log)
 
 macro-straps:
 	@$(call logged,STRAPS_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/macro_straps.tcl,$(SCRIPTS_RUN)/macro_straps.log)
@@ -53,5 +58,5 @@ signoff-scripts-negative:
 	@$(call refused,python3 scripts/reset_xcheck.py --fault,$(SCRIPTS_RUN)/reset_xcheck_fault.log,UNKNOWN res_out_valid)
 	@$(call refused,VT_MIX_DB=tests/cases/vt_mix_slvt_heavy.v VT_MIX_TOP=vt_mix_slvt_heavy \
 	  $(OPENROAD_SCRIPT) scripts/vt_mix.tcl,$(SCRIPTS_RUN)/vt_mix_slvt_heavy.log,VT_MIX FAIL  SLVT 60.0%)
-	@$(call refused,CLOCK_DB=$(SCRIPTS_DB) CLOCK_PORT_LIMIT=1 CLOCK_WORK=$(SCRIPTS_RUN)/clock_report_tight \
+	@$(call refused,CLOCK_DB=$(SCRIPTS_DB) CLOCK_SPEF=$(SCRIPTS_SPEF) CLOCK_PORT_LIMIT=1 CLOCK_WORK=$(SCRIPTS_RUN)/clock_report_tight \
 	  $(OPENROAD_SCRIPT) scripts/clock_report.tcl,$(SCRIPTS_RUN)/clock_report_tight.log,port registers over 1)

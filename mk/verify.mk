@@ -67,6 +67,7 @@ signoff-b0: b0
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG_B0) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fortore_hmm_b0 || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts SCRIPTS_RESULTS=$(B0_ECO_RESULTS) \
+	  SCRIPTS_SPEF=$(CURDIR)/build/signoff/fortore_hmm_b0/parasitics/SS.spef \
 	  SCRIPTS_RUN=$(CURDIR)/build/scripts_b0 || status=1; \
 	$(MAKE) --no-print-directory b0-bench || status=1; \
 	exit $$status
