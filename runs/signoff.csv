@@ -4,17 +4,17 @@ fortore_hmm,bench_latency_cycles,8
 fortore_hmm,bench_lookup_gbps,409.6
 fortore_hmm,bench_stream_end_ns,19493.8
 fortore_hmm,bench_stream_start_ns,14493.8
-fortore_hmm,cell_area_um2,6303.27
+fortore_hmm,cell_area_um2,6431.02
 fortore_hmm,core_area_um2,26537.9
 fortore_hmm,die_area_um2,28005.3
 fortore_hmm,excepted_endpoints,888
 fortore_hmm,exceptions,18
-fortore_hmm,hold_slack_ns,0.003798
+fortore_hmm,hold_slack_ns,0.007344
 fortore_hmm,latency_spread_cycles,0
 fortore_hmm,max_delays_ns,15.25
 fortore_hmm,period_ns,1.25
-fortore_hmm,power_mw,57.6964
-fortore_hmm,setup_slack_ns,0.084372
+fortore_hmm,power_mw,57.8111
+fortore_hmm,setup_slack_ns,0.128163
 fortore_hmm,synth_cells,30743
 fortore_hmm,timed_endpoints,26576
-fortore_hmm,wire_length_um,547237
+fortore_hmm,wire_length_um,550399
