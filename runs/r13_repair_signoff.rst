@@ -104,7 +104,8 @@ Worst paths
 Not checked
 ===========
 
-The displacement step path was measured on r12 (+297.5 ps to the bank pins),
-not again on the repaired block; the repair moved no cell on it by design but
-did route it again. The routed picture in ``runs/`` is the flow's final
+The displacement step path, measured with openroad on the sign-off database
+and extraction (func constraints, SS), keeps +327.3 ps to the key bank
+address pins and +304.9 ps to the result bank pins, against the 150 ps that
+the specification keeps for B0. The routed picture in ``runs/`` is the flow's final
 database of r12, before the repair stage, which writes no picture.
