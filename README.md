@@ -11,81 +11,90 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 
 ![Routed layout](runs/fortore_hmm_routed.png)
 
-**Status: not signed off.** `make signoff` rebuilt the block from a clean
-checkout to GDS and ran the whole sign-off on it (run r10, commit
-`653d521`, sign-off rerun at `60b29be` with the pending rows brought up to
-date): SIGNOFF OPEN, 26 checks passed, `electrical` open. Setup and hold in
-both modes at SS, TT and FF, clock-pin slew, port skew, static IR drop, DRC,
-LVS and routing pass. The open check is slew at SS on 79 pins (worst 486 ps
-against 320). The project's clock report also finds three west port
-registers 37 ps from their edge's mean, against 30. Both stand in
-`signoff/pending`. The rebuild stopped once at the tree stage and went on
-from there after the fix; `runs/r10_clock_leaves.rst` gives the details.
+The picture shows the A0 block as the flow routed it in run r12, before the
+repair stage.
+
+**Status: A0 signed off by the `signoff` command; one project check open;
+B0 in progress.** `make signoff` rebuilt A0 from a clean checkout to GDS and
+through the repair stage (runs r12 and r13; clone of commit `d41db77`, with
+the repair-stage commits up to `cb4d7e1` pulled before that stage ran) and
+the `signoff` command gave **SIGNOFF PASS** on the repaired database at
+commit `32f4758` (27 checks passed, recorded in `runs/signoff.csv`). Of the
+project's own scripts, all pass but the clock report, which finds three east
+port registers 33.0 ps from the east edge's mean at SS against 30 ps (three
+attempts, listed in `signoff/pending`). The B0 victim-policy ECO and its
+sign-off configuration are in place; their run is recorded below when it
+completes.
 
 ## Targets and results
 
 The RTL, model and bench figures come from commit `21df36d` (stash depth
-24). The sign-off figures come from run r10; earlier runs are listed in
+24, RTL frozen). The A0 sign-off figures come from run r13
+(`runs/r13_repair_signoff.rst`); earlier runs are listed in
 `runs/runs.csv`. Figures through the SRAM macros rest on their typical-only
 Liberty views and are estimates.
 
-| Target | Required | Measured | Run |
+| Target | Required | A0, measured | Run |
 |---|---|---|---|
-| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | bench `workload`, signoff bench and goals r10 |
-| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | bench, all twelve runs, r10 |
-| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | bench `step_rate`, r10 |
-| Bench coverage | 90% lines and branches | 100% | signoff coverage r10 |
-| Bench mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants r10 |
-| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and routed netlists | signoff gatesim r10 |
-| Equivalence | netlist = synthesis = RTL | proved on the routed netlist | signoff equiv, rtl r10 |
-| Crossings | every crossing listed | 8 of 8 items | signoff crossings r10 |
-| Setup, sign-off | met in every mode and corner | +84.4 ps (func SS) | signoff slack r10 |
-| Hold, sign-off | met at SS, TT and FF | +3.8 ps (FF), +12.4 ps (TT), +16.3 ps (SS) | signoff slack r10 |
-| Slew, sign-off | Liberty and SDC limits | 79 pins over at SS (486.4 ps), open | signoff electrical r10 |
-| Clock-pin slew, TT | 60 ps | 53.9 ps | signoff clocks r10 |
-| Port registers, sign-off | within 62.5 ps of the mean | 40.2 ps | signoff clocks r10 |
-| Port registers, per edge | within 30 ps of the edge's mean | 37.1 ps (west, SS), open | `scripts/clock_report.tcl` r10 |
-| Outline | 1.6:1, west and east short | die 211.7 x 132.3 um, core 207.4 x 128.0 um | `make check-floorplan` r10 |
-| Starting utilization | 50% | 50.0% | `make check-floorplan` r10 |
-| SLVT share | at most 35% of cells | 4.8% of 41,008 cells | `scripts/vt_mix.tcl` r10 |
-| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` r10 |
-| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | `scripts/reset_xcheck.py` r10 |
-| Placed cells | planned 51,000, corrected to about 40,000 | 41,008 | signoff r10 |
-| Static IR drop | 3% per rail | 2.15% (15.1 mV), estimate | signoff ir r10 |
-| DRC | no marker beyond a stock block's | 0 beyond a stock block's | signoff drc r10 (a sample of the windows) |
-| LVS, routing | clean | pass; router 0 violations | signoff r10 |
-| Power, workload | reported | 57.7 mW, of which banks 52.0 mW (estimate) | signoff power r10 |
+| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | bench `workload`, signoff goals r13 |
+| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | bench, all twelve runs, r13 |
+| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | bench `step_rate`, r13 |
+| Bench coverage | 90% lines and branches | 100% | signoff coverage r13 |
+| Bench mutants | 85% all, 70% control | 30 of 30, 19 of 20 | signoff mutants r13 |
+| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and routed netlists | signoff gatesim r13 |
+| Equivalence | netlist = synthesis = RTL | proved on the repaired netlist | signoff equiv, rtl r13 |
+| Crossings | every crossing listed | 8 of 8 items | signoff crossings r13 |
+| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | signoff slack r13 |
+| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | signoff slack r13 |
+| Slew and load, sign-off | Liberty and SDC limits | 0 pins over at every corner (worst 279.5 ps at SS, limit 320) | signoff electrical r13 |
+| Clock-pin slew, TT | 60 ps | 55.4 ps | signoff clocks r13 |
+| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | signoff clocks r13 |
+| Port registers, per edge | within 30 ps of the edge's mean | west 10.5 ps, east 33.0 ps at SS (open); TT 22.5, FF 16.6 | `scripts/clock_report.tcl` on the sign-off extraction, r13 |
+| Displacement step slack | at least 150 ps in A0 | +304.9 ps (SS) | openroad on the sign-off database, r13 |
+| Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | signoff goals, `make check-floorplan` r13 |
+| Starting utilization | 50% | 50.0%; 56.3% placed | `make check-floorplan`, signoff r13 |
+| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | `scripts/vt_mix.tcl` r13 |
+| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` r13 |
+| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | `scripts/reset_xcheck.py` r13 |
+| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | signoff r13 |
+| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | signoff ir r13 |
+| DRC | no marker beyond a stock block's | 0 beyond a stock block's | signoff drc r13 (a sample of the windows) |
+| LVS, routing | clean | pass; router 0 violations | signoff r13 |
+| Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | signoff power r13 |
 
 The design is one flat level, so no flat-timing script across a hierarchy is
 needed.
 
 ## RTL freeze
 
-The RTL is frozen at commit `21df36d`: the whole sign-off runs (r08 to r10)
-called for no RTL change, since every miss they found is physical. Later RTL
-changes need a reason from a report, a review or a failing test; the B0 ECO
-comes as a patch in `eco/`. The measured die outline is 211.68 x 132.30 um
-(core 207.41 x 127.98 um), fixed by the floorplan step from the first
-synthesis at 50% starting utilization.
+The RTL is frozen at commit `21df36d`: no sign-off run since (r08 to r13)
+called for an RTL change, since every miss they found is physical. The B0
+change comes as a patch in `eco/` that `make` applies to a copy. The measured
+die outline is 211.68 x 132.30 um (core 207.36 x 127.98 um), fixed by the
+floorplan step from the first synthesis at 50% starting utilization, and
+stands in the locked limits as the goal `die_area_um2`.
 
 ## What is closed and what is open
 
 Closed: the specification, reference model and bench; the RTL of every unit
-at full size; the constraints for `func` and `shift`; the flow to GDS, with
-the floorplan, power grid, pins, scan chains, bank clocks, clock-leaf repair
-and port-register balance built by the project's own scripts; the project's
-own sign-off scripts; a clean `make signoff` rebuild (r10), in which every
-sign-off check but slew passes.
+at full size; the constraints for `func` and `shift`; the flow to GDS with the
+floorplan, power grid, pins, scan chains, bank clocks, clock-leaf repair,
+slew repair on the final global routes and the repair stage on the routed
+block; A0 sign-off (r13, SIGNOFF PASS); the project's scan, reset, Vt, strap
+and floorplan checks; the B0 model, bench cases, RTL patch, ECO stage and
+sign-off configuration; the hand-off views (`make views`) and the integration
+notes.
 
-Open: slew at SS on 79 pins, and three west port registers 7 ps past the
-project's per-edge limit (each in `signoff/pending` with its figure from
-r10); the B0 ECO. The repair stage on the routed block (`make repair`) now
-reads the sign-off command's extraction and routes past the failure of run
-r07, but its detailed route stopped on a pin without access (DRT-1231, run
-r11), so the slew misses are not yet repaired. The power grid's M8 straps run
-over the two bank rows only, where the plan had them across the core (see
-`runs/r02_power_grid.rst`); M9 covers the core with a VDD and a VSS strap
-over every bank.
+Open:
+
+* The clock report's per-edge limit: three east port registers 33.0 ps from
+  the east mean at SS, against 30 ps (r13). Three attempts missed it (r10,
+  r12, r13; see `signoff/pending` and the run records). Sign-off's own port
+  skew bar, 62.5 ps from the clock's mean, passes at 50.5 ps.
+* B0 sign-off and release 1.0, in progress.
+* A ring reset that lands while the core is taking a command can leave the
+  core's copy of the B0 enable under either value (interface document,
+  section 2.4); the add then runs under 0 or under the old setting.
 
 ## Use
 
@@ -100,8 +109,11 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one flow stage each, in `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | rebuilds to GDS, runs `signoff` and the project's own scripts with their negative runs (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make repair` | hold and slew repair on the routed block, in `build/eco_repair` |
+| `make signoff` | rebuilds A0 to GDS and through the repair stage, then B0, and runs `signoff` and the project's own scripts on both, with their negative runs (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make repair` | port balance, hold and slew repair on the routed block, in `build/eco_repair`; its database is the one signed off |
+| `make b0` | the B0 ECO on the repaired A0 block, in `build/b0` |
+| `make b0-bench` | the A0 bench run that the B0 bench has no room for, on the patched RTL |
+| `make views` | hand-off views of A0 and B0 in `build/views` |
 | `make picture` | scales the finish stage's routing view into `runs/fortore_hmm_routed.png` |
 
 ## Layout of the repository
@@ -113,6 +125,7 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `constraints/` | SDC by mode |
 | `flow/`, `Makefile`, `mk/` | flow settings and hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of A0 and B0, locked limits, open items |
+| `eco/` | the B0 RTL patch, its victim-select netlist source and the ECO stage |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | run table and run records |
