@@ -20,7 +20,8 @@ Two revisions are delivered. A0 is the frozen netlist. B0 is the
 victim-policy ECO of the specification, section 12, made on the A0 database
 with the outline, pins, banks and clock tree unchanged, so its views replace
 A0's one for one. B0 behaves as A0 at every port until software sets the
-policy enable (section 9). The figures in these notes are A0's, from run r10.
+policy enable (section 9). The figures in these notes are A0's, from run r13
+unless another run is named.
 
 2 Views
 =======
@@ -154,13 +155,13 @@ declares them asynchronous and does not time between them. The clock
 uncertainty is 35 ps for setup and 8 ps for hold.
 
 The block's registers are clocked at the mean arrivals below after the clock
-port (run r10).
+port (run r13).
 
 ========== ========= ========= =========
 Clock      SS        TT        FF
 ========== ========= ========= =========
-clk_core   372.6 ps  268.9 ps  212.5 ps
-clk_ring   162.9 ps  117.5 ps  92.6 ps
+clk_core   383.2 ps  277.5 ps  219.5 ps
+clk_ring   163.7 ps  118.1 ps  93.2 ps
 ========== ========= ========= =========
 
 4.2 Port budgets
@@ -240,12 +241,12 @@ M3 to M7. The top joins the block at its M9 straps.
 
 The specification allows a static drop of 3% per rail (21 mV of 0.7 V), and
 the block's drop adds to the top's. With its M9 straps held at the supply,
-the block's own drop at the workload is 2.15% (15.1 mV) on VDD and 1.91%
-(13.3 mV) on VSS (run r10, estimate). The rest of the 3% is the top's
+the block's own drop at the workload is 2.15% (15.1 mV) on VDD and 1.90%
+(13.3 mV) on VSS (run r13, estimate). The rest of the 3% is the top's
 allocation: the top's grid must hold the block's M9 straps within 5.9 mV of
 VDD and 7.7 mV of VSS while the block draws its current. The block draws
-57.7 mW on the workload at TT, 52.0 mW of it in the banks (run r10,
-estimate), which is about 82 mA at 0.7 V.
+57.8 mW on the workload at TT, 52.0 mW of it in the banks (run r13,
+estimate), which is about 83 mA at 0.7 V.
 
 8 Test
 ======
