@@ -845,45 +845,19 @@ foreach net [changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# The router computes pin access only for the nets it routes, and it cannot
-# move an unchanged wire onto a pin without access (DRT-1231). The cells that
-# touch a new one, in its row or the rows above and below, therefore have
-# their nets routed again too. Clock nets keep their wires.
-set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set rows [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[dict exists $is_added $inst] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  set near 0
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} continue
-    foreach span [dict get $rows $y] {
-      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-        set near 1
-        break
-      }
-    }
-    if {$near} break
-  }
-  if {!$near} continue
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Routing only the changed nets, and then also the nets of every cell beside
+# a new one, stopped on pins of unchanged cells without access (DRT-1231),
+# as the A0 repair stage did. So every signal wire but the clock tree's is
+# destroyed, and the router works again from the flow's guides, with new
+# guides for the changed nets.
+foreach net [routed_nets] {
+  if {[$net getSigType] eq "CLOCK"} continue
+  dict set rerouted [$net getName] 1
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::report "ECO: [dict size $rerouted] nets to route, of them the nets of $neighbours cells beside new ones"
+utl::report "ECO: [dict size $rerouted] nets to route, every signal net but the clock tree's"
 
 #==============================================================================
 # Routing
