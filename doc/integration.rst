@@ -77,16 +77,16 @@ constraints are timed in sta, and the LEF and Liberty are linked under a small
 top in openroad with the same clocks, input drivers and output loads. At every
 port the block's setup and hold, or its latest and earliest output arrival,
 is compared with the model's. The table below gives how far the models read
-optimistic against the block on the run r10 database, with the limit that
+optimistic against the block on the run r13 database, with the limit that
 the check holds them to.
 
 =================================== ========== ========== ==========
 Model against block, optimism       SS         FF         Limit
 =================================== ========== ========== ==========
-setup at an input                   28.8 ps    16.0 ps    35 ps
-latest output arrival               27.2 ps    17.2 ps    35 ps
-hold at an input                    35.8 ps    19.9 ps    70 ps
-earliest output arrival             61.9 ps    34.4 ps    70 ps
+setup at an input                   29.4 ps    16.2 ps    35 ps
+latest output arrival               26.6 ps    16.7 ps    35 ps
+hold at an input                    48.1 ps    26.3 ps    70 ps
+earliest output arrival             62.6 ps    34.6 ps    70 ps
 =================================== ========== ========== ==========
 
 The check also fails a model that reads more than 20 ps pessimistic at any
@@ -107,12 +107,12 @@ although the block's own constraints bound them by one clock period instead
 The SDC files hold the constraints of each mode as the timer holds them on
 the final block at SS, with every port budget tied to its reference register,
 the register nearest the clock's mean arrival. Read with the netlist and the
-SPEF, the functional constraints give the sign-off slack of run r10: +84.4 ps
-setup and +16.3 ps hold at SS, and +3.8 ps hold at FF. In plain OpenSTA the
-shift constraints leave the registers behind clock gates untimed, because an
-ICG whose test enable is held at 1 passes no clock edge there, so they read
-+31.7 ps of shift hold at SS where the sign-off, which times those registers,
-reads +16.3 ps.
+SPEF, the functional constraints give the sign-off slack of run r13: +128.2
+ps setup and +23.6 ps hold at SS, and +7.3 ps hold at FF. In plain OpenSTA
+the shift constraints leave the registers behind clock gates untimed, because
+an ICG whose test enable is held at 1 passes no clock edge there, so they read
++33.6 ps of shift hold at SS where the sign-off, which times those registers,
+reads +23.6 ps.
 
 3 Pins
 ======

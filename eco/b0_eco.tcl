@@ -336,8 +336,9 @@ index_chains
 #==============================================================================
 # Fillers out, global routing opened
 #==============================================================================
-# Every filler is recorded and removed so the legalizer sees the free sites;
-# those that the new cells leave alone come back under their own names.
+# Every filler is recorded and removed so the legalizer sees the free sites.
+# Those that the new cells leave alone come back under their own names after
+# routing.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
@@ -789,33 +790,6 @@ foreach inst $added {
 }
 utl::report "ECO: [llength $added] new cells legalized, at most [format %.1f $displacement] um from their targets"
 
-# Fillers that no new cell overlaps come back as they were.
-set spans [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master_name x y orient
-  set master [$db findMaster $master_name]
-  set clear 1
-  if {[dict exists $spans $y]} {
-    foreach span [dict get $spans $y] {
-      if {$x < [lindex $span 1] && $x + [$master getWidth] > [lindex $span 0]} {
-        set clear 0
-        break
-      }
-    }
-  }
-  if {!$clear} continue
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-utl::report "ECO: $restored of [llength $fillers] fillers restored"
 check_placement -verbose
 global_connect
 
@@ -887,6 +861,35 @@ if {$unrouted} {
 #==============================================================================
 # Fill, supplies and counts
 #==============================================================================
+# Fillers that no new cell overlaps come back as they were. The flow routed
+# without them, and with them in place the router flagged their shapes
+# against A0's wires all over the block, so they return only now.
+set spans [dict create]
+foreach inst $added {
+  set box [$inst getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set clear 1
+  if {[dict exists $spans $y]} {
+    foreach span [dict get $spans $y] {
+      if {$x < [lindex $span 1] && $x + [$master getWidth] > [lindex $span 0]} {
+        set clear 0
+        break
+      }
+    }
+  }
+  if {!$clear} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+utl::report "ECO: $restored of [llength $fillers] fillers restored"
 filler_placement -prefix B0_FILLER_ $::env(FILL_CELLS)
 check_placement
 global_connect
