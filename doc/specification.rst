@@ -631,6 +631,16 @@ an eviction is the first lowest-priority way found cyclically from ``rr``,
 starting at way ``rr`` itself. The pointer still advances by one after every
 eviction. With the copy clear, the victim is way ``rr`` as in A0.
 
+For example, a full bucket whose ways 0 to 3 hold priorities 3, 7, 3 and 9,
+with ``rr`` at way 1, evicts way 2: ways 0 and 2 hold the lowest priority,
+and way 2 is the first of them from way 1 onwards. With all four priorities
+equal the victim is way ``rr``. The B0 bench run ``b0_policy`` covers these
+cases, and the enable after each reset and during a walk.
+
+B0 is made as a functional ECO on the routed A0 block. Its bench, sign-off
+configuration and frozen table are separate from A0's, and its limits are
+the same.
+
 13 Size
 =======
 
