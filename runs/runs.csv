@@ -15,3 +15,4 @@ r10,signoff,func+shift,30743,41008,6303,84.4,0,3.8,0,0 beyond stock; router 0,r1
 r11,repair (detailed route stopped in iteration 3 on DRT-1231),flow,30743,40713,,76.0 (session),0,15.0 (session; new nets unrouted),,480 after iteration 2,r11_route_repair_signoff_spef.rst
 r12,signoff,func+shift,30743,42295,6400,125.4,0,-0.4,0,0 beyond stock; router 0,r12_slew_and_ports.rst
 r13,repair + signoff,func+shift,30743,42717,6431,128.2,0,7.3,0,0 beyond stock; router 0,r13_repair_signoff.rst
+r14,b0 eco + signoff,func+shift,,,,-25.0,-79.9,,0,router 0,r14_b0_eco.rst

@@ -25,8 +25,12 @@ gds   = "$results/6_final.gds"
 [frozen]
 start  = "$a0/6_final.odb"
 keep   = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["b0_eco_*", "*_clone", "u_ring.victim_policy*", "u_core.u_engine.victim_policy_copy*"]
-reason = "the ECO adds its own cells (b0_eco_*), two registers and sixteen clones of the priority registers, joined to existing clock leaves and scan chains"
+except = ["*_clone", "u_ring.victim_policy*", "u_core.u_engine.victim_policy_copy*",
+          "_38717_", "_38718_", "_38719_", "_38720_", "_38721_", "_38722_",
+          "_38723_", "_39457_", "_39458_", "_39459_", "_39460_", "_39461_",
+          "_39462_", "_39463_", "_39464_", "_39465_", "_39466_", "_39467_",
+          "_39468_", "_39469_", "_39470_", "_39471_", "_40251_", "_40252_"]
+reason = "the ECO's two registers and sixteen clones of the priority registers join existing clock leaves; the 24 listed A0 gates fed only logic that the ECO replaced and are removed as dead logic (the ECO's own b0_eco_* cells are additions, which placement does not count)"
 
 [[goal]]
 figure = "eco_cells"

@@ -14,17 +14,19 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 The picture shows the A0 block as the flow routed it in run r12, before the
 repair stage.
 
-**Status: A0 signed off by the `signoff` command; one project check open;
-B0 in progress.** `make signoff` rebuilt A0 from a clean checkout to GDS and
+**Status: A0 signed off by the `signoff` command, with one project check
+open; B0 built as an ECO but not signed off; release 1.0 not made.** `make signoff` rebuilt A0 from a clean checkout to GDS and
 through the repair stage (runs r12 and r13; clone of commit `d41db77`, with
 the repair-stage commits up to `cb4d7e1` pulled before that stage ran) and
 the `signoff` command gave **SIGNOFF PASS** on the repaired database at
 commit `32f4758` (27 checks passed, recorded in `runs/signoff.csv`). Of the
 project's own scripts, all pass but the clock report, which finds three east
 port registers 33.0 ps from the east edge's mean at SS against 30 ps (three
-attempts, listed in `signoff/pending`). The B0 victim-policy ECO and its
-sign-off configuration are in place; their run is recorded below when it
-completes.
+attempts, listed in `signoff/pending`). The B0 victim-policy ECO ran on the
+repaired A0 database (run r14, 252 cells added, none moved): its sign-off
+misses setup at SS by 25.0 ps on six paths from the new enable flop, and nine
+ring address ports meet new gates ahead of their input buffers; both stand in
+`signoff/pending` (`runs/r14_b0_eco.rst`). Release 1.0 waits for B0.
 
 ## Targets and results
 
@@ -91,7 +93,12 @@ Open:
   the east mean at SS, against 30 ps (r13). Three attempts missed it (r10,
   r12, r13; see `signoff/pending` and the run records). Sign-off's own port
   skew bar, 62.5 ps from the clock's mean, passes at 50.5 ps.
-* B0 sign-off and release 1.0, in progress.
+* B0 (run r14): setup at func SS -25.0 ps on six endpoints from
+  `u_core.u_engine.victim_policy_copy` to the result bank addresses, and
+  nine `ring_in_addr` ports without an input buffer ahead of the ECO's new
+  gates. The fixes (sizing or buffering that flop's net, and taking the
+  buffered port nets) need another run of the ECO stage.
+* Release 1.0: not made, since B0 is not signed off.
 * A ring reset that lands while the core is taking a command can leave the
   core's copy of the B0 enable under either value (interface document,
   section 2.4); the add then runs under 0 or under the old setting.
