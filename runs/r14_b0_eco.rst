@@ -54,6 +54,14 @@ size, and ended with no violation. The ``signoff`` command on
   not list, and on an ``except`` entry for the added cells, which the
   placement check does not count. The configuration now lists the removed
   gates by name.
+* ``gatesim`` fails: the resynthesized B0 netlist passes all twelve bench
+  runs from every start, but the ECO netlist fails all twelve, the A0 runs
+  with the enable clear among them. In ``commands`` the first miss is a
+  lookup after an add that returns no hit (core cycle 547); in ``workload``
+  a counter read differs (ring cycle 922). The ECO's rewiring therefore
+  breaks A0 behaviour, most likely in the loads moved from the pointer to the
+  victim nets or in the logic removed as dead, and B0 as built is not
+  usable. The cause was not found in this run.
 * Every other check that had finished when this record was written passes,
   among them crossings (with the new copy of the enable), clocks, routing,
   LVS, placement, bench and coverage.
@@ -63,7 +71,7 @@ The cells added and moved total 252, against the 400 that the ECO may use.
 Not checked
 ===========
 
-The fixes for the two misses (sizing or buffering the enable copy's net, and
-taking the port nets after their buffers) need another run of the ECO stage,
-about two hours with its route, which did not fit. They stand in
-``signoff/pending``.
+The gate-level failure was not diagnosed, and the equivalence check had not
+finished when this record was written. The fixes for the three misses need
+another run of the ECO stage, about two hours with its route, which did not
+fit. They stand in ``signoff/pending``.

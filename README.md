@@ -23,10 +23,12 @@ commit `32f4758` (27 checks passed, recorded in `runs/signoff.csv`). Of the
 project's own scripts, all pass but the clock report, which finds three east
 port registers 33.0 ps from the east edge's mean at SS against 30 ps (three
 attempts, listed in `signoff/pending`). The B0 victim-policy ECO ran on the
-repaired A0 database (run r14, 252 cells added, none moved): its sign-off
-misses setup at SS by 25.0 ps on six paths from the new enable flop, and nine
-ring address ports meet new gates ahead of their input buffers; both stand in
-`signoff/pending` (`runs/r14_b0_eco.rst`). Release 1.0 waits for B0.
+repaired A0 database (run r14, 252 cells added, none moved), but its netlist
+fails every bench run at gate level while the resynthesized B0 netlist passes
+them, so B0 as built is not usable. Its sign-off also misses setup at SS by
+25.0 ps on six paths from the new enable flop, and nine ring address ports
+meet new gates ahead of their input buffers. All three stand in
+`signoff/pending` (`runs/r14_b0_eco.rst`). Release 1.0 is not made.
 
 ## Targets and results
 
@@ -93,12 +95,16 @@ Open:
   the east mean at SS, against 30 ps (r13). Three attempts missed it (r10,
   r12, r13; see `signoff/pending` and the run records). Sign-off's own port
   skew bar, 62.5 ps from the clock's mean, passes at 50.5 ps.
-* B0 (run r14): setup at func SS -25.0 ps on six endpoints from
+* B0 (run r14): the ECO netlist fails all twelve bench runs at gate level
+  (lookups miss after adds), a fault of the ECO's rewiring not yet found;
+  setup at func SS -25.0 ps on six endpoints from
   `u_core.u_engine.victim_policy_copy` to the result bank addresses, and
   nine `ring_in_addr` ports without an input buffer ahead of the ECO's new
   gates. The fixes (sizing or buffering that flop's net, and taking the
   buffered port nets) need another run of the ECO stage.
-* Release 1.0: not made, since B0 is not signed off.
+* Release 1.0: not made, since B0 is not signed off. The B0 RTL patch,
+  model, bench (12 of 12 runs on the patched RTL, coverage 100%) and
+  resynthesized netlist are sound; the ECO stage is what fails.
 * A ring reset that lands while the core is taking a command can leave the
   core's copy of the B0 enable under either value (interface document,
   section 2.4); the add then runs under 0 or under the old setting.
