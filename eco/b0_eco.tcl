@@ -601,6 +601,8 @@ dict for {cell entry} $b0_cells {
   }
 }
 
+set scan_links {}
+
 proc insert_in_chain {flop neighbour} {
   lassign [dict get $::chain_place [$neighbour getName]] chain position length
   set members [dict get $::chains $chain]
@@ -609,17 +611,33 @@ proc insert_in_chain {flop neighbour} {
   set source [[$neighbour findITerm QN] getNet]
 
   # The path to the next flop may hold hold buffers; they move behind the
-  # new flop together with the next flop's scan input.
+  # new flop together with the next flop's scan input. A buffer that also
+  # drives logic stays, and only the scan branch below it moves.
   set pin [$next findITerm SI]
   while {[$pin getNet] ne $source} {
     set step [driver [$pin getNet]]
     if {$step eq "" || ![is_buffer [$step getInst]]} {
       utl::error FLW 964 "Scan path from [$neighbour getName] to $next_name holds more than buffers"
     }
+    set shared 0
+    foreach load [loads [$pin getNet]] {
+      if {![scan_only $load]} {
+        set shared 1
+      }
+    }
+    if {$shared} break
     set pin [[$step getInst] findITerm A]
   }
+  # The scan output leaves through a buffer of its own, so the flop's output
+  # net holds new cells alone and stays open to repair. The buffer's net
+  # carries shift data only and is kept out of repair.
+  set link [add_cell BUFx2_ASAP7_75t_L]
+  set link_net [add_net]
+  [$link findITerm A] connect [[$flop findITerm QN] getNet]
+  [$link findITerm Y] connect $link_net
+  lappend ::scan_links $link_net
   $pin disconnect
-  $pin connect [[$flop findITerm QN] getNet]
+  $pin connect $link_net
   [$flop findITerm SI] connect $source
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
   [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
@@ -661,6 +679,12 @@ dict for {chain members} $chains {
   }
 }
 
+# The scan buffers added above settle with the rest.
+foreach inst $added {
+  if {[dict exists $neighbour_list $inst]} continue
+  dict set target $inst [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
+  dict set neighbour_list $inst [neighbours $inst]
+}
 settle $new_flops
 
 #==============================================================================
@@ -751,6 +775,9 @@ foreach inst $added {
       unset_dont_touch [get_nets [[$iterm getNet] getName]]
     }
   }
+}
+foreach net $scan_links {
+  set_dont_touch [get_nets [$net getName]]
 }
 repair_design
 # The placement estimate of the displacement step read 46 ps better than the
@@ -890,6 +917,10 @@ foreach filler $fillers {
   incr restored
 }
 utl::report "ECO: $restored of [llength $fillers] fillers restored"
+
+# The placement check also makes the placer see the restored fillers, which
+# filler_placement would otherwise fill over.
+check_placement -verbose
 filler_placement -prefix B0_FILLER_ $::env(FILL_CELLS)
 check_placement
 global_connect

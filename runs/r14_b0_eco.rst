@@ -71,7 +71,13 @@ The cells added and moved total 252, against the 400 that the ECO may use.
 Not checked
 ===========
 
-The gate-level failure was not diagnosed, and the equivalence check had not
+The gate-level failure was not diagnosed. One candidate, not checked: the
+victim select (``eco/victim_select.v``) takes every input as inverted,
+because the scan flops have QN only. Where synthesis maps a register onto a
+QN-only flop by inverting its D, QN carries the true value, and the select
+would then read the enable, the pointer and the priorities inverted, so that
+even with the enable clear the victim nets would not follow the pointer. The
+failure was not diagnosed further, and the equivalence check had not
 finished when this record was written. The fixes for the three misses need
 another run of the ECO stage, about two hours with its route, which did not
 fit. They stand in ``signoff/pending``.
