@@ -336,9 +336,8 @@ index_chains
 #==============================================================================
 # Fillers out, global routing opened
 #==============================================================================
-# Every filler is recorded and removed so the legalizer sees the free sites.
-# Those that the new cells leave alone come back under their own names after
-# routing.
+# Every filler is recorded and removed so the legalizer sees the free sites;
+# those that the new cells leave alone come back under their own names.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
@@ -601,8 +600,6 @@ dict for {cell entry} $b0_cells {
   }
 }
 
-set scan_links {}
-
 proc insert_in_chain {flop neighbour} {
   lassign [dict get $::chain_place [$neighbour getName]] chain position length
   set members [dict get $::chains $chain]
@@ -611,33 +608,17 @@ proc insert_in_chain {flop neighbour} {
   set source [[$neighbour findITerm QN] getNet]
 
   # The path to the next flop may hold hold buffers; they move behind the
-  # new flop together with the next flop's scan input. A buffer that also
-  # drives logic stays, and only the scan branch below it moves.
+  # new flop together with the next flop's scan input.
   set pin [$next findITerm SI]
   while {[$pin getNet] ne $source} {
     set step [driver [$pin getNet]]
     if {$step eq "" || ![is_buffer [$step getInst]]} {
       utl::error FLW 964 "Scan path from [$neighbour getName] to $next_name holds more than buffers"
     }
-    set shared 0
-    foreach load [loads [$pin getNet]] {
-      if {![scan_only $load]} {
-        set shared 1
-      }
-    }
-    if {$shared} break
     set pin [[$step getInst] findITerm A]
   }
-  # The scan output leaves through a buffer of its own, so the flop's output
-  # net holds new cells alone and stays open to repair. The buffer's net
-  # carries shift data only and is kept out of repair.
-  set link [add_cell BUFx2_ASAP7_75t_L]
-  set link_net [add_net]
-  [$link findITerm A] connect [[$flop findITerm QN] getNet]
-  [$link findITerm Y] connect $link_net
-  lappend ::scan_links $link_net
   $pin disconnect
-  $pin connect $link_net
+  $pin connect [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect $source
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
   [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
@@ -679,12 +660,6 @@ dict for {chain members} $chains {
   }
 }
 
-# The scan buffers added above settle with the rest.
-foreach inst $added {
-  if {[dict exists $neighbour_list $inst]} continue
-  dict set target $inst [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
-  dict set neighbour_list $inst [neighbours $inst]
-}
 settle $new_flops
 
 #==============================================================================
@@ -776,9 +751,6 @@ foreach inst $added {
     }
   }
 }
-foreach net $scan_links {
-  set_dont_touch [get_nets [$net getName]]
-}
 repair_design
 # The placement estimate of the displacement step read 46 ps better than the
 # sign-off extraction on A0, so the new cells are repaired to 100 ps.
@@ -817,6 +789,33 @@ foreach inst $added {
 }
 utl::report "ECO: [llength $added] new cells legalized, at most [format %.1f $displacement] um from their targets"
 
+# Fillers that no new cell overlaps come back as they were.
+set spans [dict create]
+foreach inst $added {
+  set box [$inst getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set clear 1
+  if {[dict exists $spans $y]} {
+    foreach span [dict get $spans $y] {
+      if {$x < [lindex $span 1] && $x + [$master getWidth] > [lindex $span 0]} {
+        set clear 0
+        break
+      }
+    }
+  }
+  if {!$clear} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+utl::report "ECO: $restored of [llength $fillers] fillers restored"
 check_placement -verbose
 global_connect
 
@@ -888,39 +887,6 @@ if {$unrouted} {
 #==============================================================================
 # Fill, supplies and counts
 #==============================================================================
-# Fillers that no new cell overlaps come back as they were. The flow routed
-# without them, and with them in place the router flagged their shapes
-# against A0's wires all over the block, so they return only now.
-set spans [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master_name x y orient
-  set master [$db findMaster $master_name]
-  set clear 1
-  if {[dict exists $spans $y]} {
-    foreach span [dict get $spans $y] {
-      if {$x < [lindex $span 1] && $x + [$master getWidth] > [lindex $span 0]} {
-        set clear 0
-        break
-      }
-    }
-  }
-  if {!$clear} continue
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-utl::report "ECO: $restored of [llength $fillers] fillers restored"
-
-# The placement check also makes the placer see the restored fillers, which
-# filler_placement would otherwise fill over.
-check_placement -verbose
 filler_placement -prefix B0_FILLER_ $::env(FILL_CELLS)
 check_placement
 global_connect
