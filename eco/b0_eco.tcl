@@ -600,6 +600,8 @@ dict for {cell entry} $b0_cells {
   }
 }
 
+set scan_links {}
+
 proc insert_in_chain {flop neighbour} {
   lassign [dict get $::chain_place [$neighbour getName]] chain position length
   set members [dict get $::chains $chain]
@@ -608,17 +610,34 @@ proc insert_in_chain {flop neighbour} {
   set source [[$neighbour findITerm QN] getNet]
 
   # The path to the next flop may hold hold buffers; they move behind the
-  # new flop together with the next flop's scan input.
+  # new flop together with the next flop's scan input. A buffer that also
+  # drives logic stays where it is, and only the scan branch below it moves.
   set pin [$next findITerm SI]
   while {[$pin getNet] ne $source} {
     set step [driver [$pin getNet]]
     if {$step eq "" || ![is_buffer [$step getInst]]} {
       utl::error FLW 964 "Scan path from [$neighbour getName] to $next_name holds more than buffers"
     }
+    set shared 0
+    foreach load [loads [$pin getNet]] {
+      if {![scan_only $load]} {
+        set shared 1
+      }
+    }
+    if {$shared} break
     set pin [[$step getInst] findITerm A]
   }
+
+  # The scan output leaves through a buffer of its own, so the flop's output
+  # net holds new cells alone and stays open to repair. The buffer's net
+  # carries shift data only and is kept out of repair.
+  set link [add_cell BUFx2_ASAP7_75t_L]
+  set link_net [add_net]
+  [$link findITerm A] connect [[$flop findITerm QN] getNet]
+  [$link findITerm Y] connect $link_net
+  lappend ::scan_links $link_net
   $pin disconnect
-  $pin connect [[$flop findITerm QN] getNet]
+  $pin connect $link_net
   [$flop findITerm SI] connect $source
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
   [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
@@ -660,13 +679,21 @@ dict for {chain members} $chains {
   }
 }
 
+# The scan buffers added above settle with the rest.
+foreach inst $added {
+  if {[dict exists $neighbour_list $inst]} continue
+  dict set target $inst [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
+  dict set neighbour_list $inst [neighbours $inst]
+}
 settle $new_flops
 
 #==============================================================================
 # Taps on buffered inputs
 #==============================================================================
 # A new cell that reads an old signal takes it from the nearest buffer of
-# that signal's tree, not from its root, to keep the new wires short.
+# that signal's tree, not from its root, to keep the new wires short. An
+# input port keeps its buffers to itself, so taps on a port's signal start
+# after the last buffer that the port drives alone.
 proc tap_distance {net point} {
   set best Inf
   foreach iterm [$net getITerms] {
@@ -684,11 +711,19 @@ foreach inst $added {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || ![dict exists $pins_before [$net getName]]} continue
-    set tree [buffer_tree $net]
-    if {[llength $tree] < 2} continue
+    set root $net
+    while {[llength [$net getBTerms]]} {
+      set own [lmap load [loads $root] {
+        if {[dict exists $is_added [$load getInst]]} continue
+        set load
+      }]
+      if {[llength $own] != 1 || ![is_buffer [[lindex $own 0] getInst]]} break
+      set root [[[[lindex $own 0] getInst] findITerm Y] getNet]
+    }
+    set tree [buffer_tree $root]
     set point [dict get $target $inst]
     set best $net
-    set best_distance [tap_distance $net $point]
+    set best_distance [expr {[llength [$net getBTerms]] ? Inf : [tap_distance $net $point]}]
     foreach candidate $tree {
       set gap [tap_distance $candidate $point]
       if {$gap < $best_distance} {
@@ -751,10 +786,14 @@ foreach inst $added {
     }
   }
 }
+foreach net $scan_links {
+  set_dont_touch [get_nets [$net getName]]
+}
 repair_design
 # The placement estimate of the displacement step read 46 ps better than the
-# sign-off extraction on A0, so the new cells are repaired to 100 ps.
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 100
+# sign-off extraction on A0, and up to 128 ps better on the enable copy's
+# paths in B0, so the new cells are repaired to 150 ps.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 150
 repair_timing -hold -skip_pin_swap -skip_gate_cloning -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]

@@ -71,13 +71,16 @@ The cells added and moved total 252, against the 400 that the ECO may use.
 Not checked
 ===========
 
-The gate-level failure was not diagnosed. One candidate, not checked: the
-victim select (``eco/victim_select.v``) takes every input as inverted,
-because the scan flops have QN only. Where synthesis maps a register onto a
-QN-only flop by inverting its D, QN carries the true value, and the select
-would then read the enable, the pointer and the priorities inverted, so that
-even with the enable clear the victim nets would not follow the pointer. The
-failure was not diagnosed further, and the equivalence check had not
+Cause, found after the run from the equivalence check's points: inserting
+the enable copy into the scan chain after ``command_word[31]`` moved that
+flop's output buffer, which also drives logic, onto the copy, so
+``command_b1[7]`` read the enable copy. The ECO script now leaves a shared
+buffer in place and gives each new flop a scan buffer of its own, keeps the
+copy's output net to new cells so that repair can size it, and connects new
+gates behind the port buffers. On the placed, unrouted database of the r10
+block that script passes equiv, frozen, rtl and gatesim (24 of 24) and the
+scan shift simulation; it has not been routed or signed off. The
+and the equivalence check had not
 finished when this record was written. The fixes for the three misses need
 another run of the ECO stage, about two hours with its route, which did not
 fit. They stand in ``signoff/pending``.
