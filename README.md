@@ -96,7 +96,9 @@ Open:
   r12, r13; see `signoff/pending` and the run records). Sign-off's own port
   skew bar, 62.5 ps from the clock's mean, passes at 50.5 ps.
 * B0 (run r14): the ECO netlist fails all twelve bench runs at gate level
-  (lookups miss after adds), a fault of the ECO's rewiring not yet found;
+  (lookups miss after adds): the scan insertion moved a buffer shared with
+  logic onto the new enable copy. The fixed ECO script passes equivalence and
+  gate-level simulation on the placed block but has not been routed;
   setup at func SS -25.0 ps on six endpoints from
   `u_core.u_engine.victim_policy_copy` to the result bank addresses, and
   nine `ring_in_addr` ports without an input buffer ahead of the ECO's new
