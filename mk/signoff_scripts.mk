@@ -23,9 +23,9 @@ refused = mkdir -p $(SCRIPTS_RUN); { $(1); } > $(2) 2>&1; status=$$?; cat $(2); 
           else echo "expected exit 1 and '$(3)' in $(2), got exit $$status"; exit 1; fi
 
 .PHONY: signoff-scripts signoff-scripts-negative
-.PHONY: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps
+.PHONY: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps step-path
 
-signoff-scripts: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps
+signoff-scripts: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps step-path
 
 #==============================================================================
 # Checks on the final layout
@@ -47,6 +47,12 @@ clock-report:
 macro-straps:
 	@$(call logged,STRAPS_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/macro_straps.tcl,$(SCRIPTS_RUN)/macro_straps.log)
 
+# The displacement step path keeps 150 ps at SS in A0 and in B0
+# (specification, section 11), on the sign-off extraction.
+step-path:
+	@$(call logged,STEP_DB=$(SCRIPTS_DB) STEP_SPEF=$(SCRIPTS_SPEF) \
+	  $(OPENROAD_SCRIPT) -threads 1 scripts/step_path.tcl,$(SCRIPTS_RUN)/step_path.log)
+
 #==============================================================================
 # Negative tests, each expected to fail
 #==============================================================================
@@ -60,3 +66,5 @@ signoff-scripts-negative:
 	  $(OPENROAD_SCRIPT) scripts/vt_mix.tcl,$(SCRIPTS_RUN)/vt_mix_slvt_heavy.log,VT_MIX FAIL  SLVT 60.0%)
 	@$(call refused,CLOCK_DB=$(SCRIPTS_DB) CLOCK_SPEF=$(SCRIPTS_SPEF) CLOCK_PORT_LIMIT=1 CLOCK_WORK=$(SCRIPTS_RUN)/clock_report_tight \
 	  $(OPENROAD_SCRIPT) scripts/clock_report.tcl,$(SCRIPTS_RUN)/clock_report_tight.log,port registers over 1)
+	@$(call refused,STEP_DB=$(SCRIPTS_DB) STEP_SPEF=$(SCRIPTS_SPEF) STEP_LIMIT=1000 \
+	  $(OPENROAD_SCRIPT) -threads 1 scripts/step_path.tcl,$(SCRIPTS_RUN)/step_path_tight.log,step path below 1000 ps)
