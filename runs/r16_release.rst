@@ -1,0 +1,94 @@
+================================================================================
+r16_release  make signoff from a clean checkout: A0 and B0
+================================================================================
+
+Run
+===
+
+A clean clone of commit ``8ef5bb2`` in a new folder, with an empty build
+folder, ran ``make signoff NUM_CORES=8 SIGNOFF_CORES=8 B0_CORES=8
+SIGNOFF_FLAGS=--record`` on a freshly set-up machine (signoff 1.6d). The
+flow, the repair stage, A0's sign-off and A0's project scripts ran from that
+commit. Commit ``90b02d4`` (pending rows of B0 removed after r15, the
+step-path check, the timing table formatter) was pulled into the clone while
+B0's ECO was routing, before B0's sign-off and scripts ran; it changes no
+input of the flow, the repair stage or the ECO stage.
+
+A0
+==
+
+Synthesis to the finish stage took 2 h 22 min (the route stage 2 h, the
+first 30 minutes beside the continuous-integration run of the same commit),
+and the repair stage 1 h 55 min, beside the r15 ECO route; both routes ended
+with no violation. The ``signoff`` command on
+``signoff/fortore_hmm.toml`` gave **SIGNOFF PASS** (27 checks passed; lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable; lock is
+not applicable because the clone's folder has no locked limits beside it,
+and the configuration includes the committed copy). Its recorded figures
+equal those of r13 to the last digit, so ``runs/signoff.csv`` did not change:
+the flow repeats exactly at 8 threads.
+
+Timing and IR, from the command's report (``scripts/timing_table.py``):
+
+.. code-block:: text
+
+   fortore_hmm: PASS
+   
+   ===== ====== ============ ========= ====== =================================================================================================
+   Mode  Corner Check        Slack, ps Status Path                                                                                             
+   ===== ====== ============ ========= ====== =================================================================================================
+   func  FF     hold               7.3 pass   u_core.u_carry.result_key[13]$_DFF_P_/QN to u_core.u_resolve.res_fingerprint[13]$_SDFF_PN0_/D
+   func  SS     hold              23.6 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   func  TT     hold              14.7 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   func  FF     output_hold       33.6 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   func  SS     output_hold       77.4 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   func  TT     output_hold       49.6 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   func  FF     output_setup     450.4 pass   u_core.u_resolve.res_fingerprint[26]$_SDFF_PN0_/QN to res_out_fingerprint[26]
+   func  SS     output_setup     298.5 pass   u_core.u_resolve.res_fingerprint[24]$_SDFF_PN0_/QN to res_out_fingerprint[24]
+   func  TT     output_setup     395.7 pass   u_core.u_resolve.res_fingerprint[24]$_SDFF_PN0_/QN to res_out_fingerprint[24]
+   func  FF     setup            534.9 pass   hdr_in_valid to u_input.u_field_gate.u_icg/ENA
+   func  SS     setup            128.2 pass   u_core.u_engine.stash_refill_select[14]$_DFF_P_/QN to u_core.u_banks.result_a0.u_macro/wd_in[24]
+   func  TT     setup            424.9 pass   u_core.u_banks.key_b3.u_macro/rd_out[14] to u_core.u_engine.stash_refill_select[16]$_DFF_P_/D
+   shift FF     hold               7.3 pass   u_core.u_carry.result_key[13]$_DFF_P_/QN to u_core.u_resolve.res_fingerprint[13]$_SDFF_PN0_/D
+   shift SS     hold              23.6 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   shift TT     hold              14.7 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   shift FF     output_hold       33.6 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   shift SS     output_hold       77.4 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   shift TT     output_hold       49.6 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   shift FF     output_setup    7246.4 pass   u_ring.u_busy_sync.stage_2$_DFF_P_/QN to scan_out[19]
+   shift SS     output_setup    7106.2 pass   u_ring.u_busy_sync.stage_2$_DFF_P_/QN to scan_out[19]
+   shift TT     output_setup    7194.4 pass   u_ring.u_busy_sync.stage_2$_DFF_P_/QN to scan_out[19]
+   shift FF     setup           7292.5 pass   scan_in[18] to u_ring.u_ack_sync.stage_2$_DFF_P_/SI
+   shift SS     setup           7174.7 pass   scan_in[18] to u_ring.u_ack_sync.stage_2$_DFF_P_/SI
+   shift TT     setup           7253.4 pass   scan_in[18] to u_ring.u_ack_sync.stage_2$_DFF_P_/SI
+   ===== ====== ============ ========= ====== =================================================================================================
+   
+   IR drop/VDD: 2.1517 % (at most 3), 15.1 mV at u_core.u_banks.key_a3.u_macro (149.76, 23.328) [pass]
+   IR drop/VSS: 1.9047 % (at most 3), 13.3 mV at u_core.u_banks.key_a2.u_macro (114.68, 22.944) [pass]
+
+Project scripts on A0 (``make -k signoff-scripts`` and the negative runs):
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS  0 mismatches, 20 chains, 6098 flops, 972 shift cycles, 4969526 flop checks
+   RESET_XCHECK PASS  0 unknown outputs after reset (rtl 0 in 1340 cycles, netlist 0 in 1340 cycles)
+   VT_MIX PASS  SLVT 4.6% of 42717 cells (limit 35%)
+   CLOCK_REPORT FAIL  2 problems, port registers within 33.0 ps of their mean (limit 30), TT clock-pin slew 55.4 ps (limit 60)
+   MACRO_STRAPS PASS  16 banks, fewest M9 straps of one supply over a bank 1 (needed 1), 0 short
+   failed as expected: scan_shift_swap.log, scan_shift_cut.log, reset_xcheck_fault.log,
+                       vt_mix_slvt_heavy.log, clock_report_tight.log
+
+The clock report's miss is the open item of ``signoff/pending``. The
+step-path check was not yet part of the scripts at ``8ef5bb2``; it ran on the
+same database and extraction afterwards from commit ``90b02d4``:
+
+.. code-block:: text
+
+   STEP key    banks: slack   327.3 ps, from u_core.u_engine.step_way[0].key_word[5]$_DFF_P_/QN to u_core.u_banks.key_b3.u_macro/addr_in[5]
+   STEP result banks: slack   304.9 ps, from u_core.u_engine.step_way[0].key_word[5]$_DFF_P_/QN to u_core.u_banks.result_b3.u_macro/addr_in[5]
+   STEP_PATH PASS  worst step path slack 304.9 ps at SS, limit 150.0 ps
+
+B0
+==
+
+Not recorded in this commit: the ECO stage was routing when it was written.

@@ -11,60 +11,76 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 
 ![Routed layout](runs/fortore_hmm_routed.png)
 
-The picture shows the A0 block as the flow routed it in run r12, before the
-repair stage.
+The picture shows the A0 block as the flow's finish stage routed it (runs
+r12 and r16 give the same database), before the repair stage. B0 differs
+from it by 293 cells, too few to see at this scale.
 
-**Status: A0 signed off by the `signoff` command, with one project check
-open; B0 built as an ECO but not signed off; release 1.0 not made.** `make signoff` rebuilt A0 from a clean checkout to GDS and
-through the repair stage (runs r12 and r13; clone of commit `d41db77`, with
-the repair-stage commits up to `cb4d7e1` pulled before that stage ran) and
-the `signoff` command gave **SIGNOFF PASS** on the repaired database at
-commit `32f4758` (27 checks passed, recorded in `runs/signoff.csv`). Of the
-project's own scripts, all pass but the clock report, which finds three east
-port registers 33.0 ps from the east edge's mean at SS against 30 ps (three
-attempts, listed in `signoff/pending`). The B0 victim-policy ECO ran on the
-repaired A0 database (run r14, 252 cells added, none moved), but its netlist
-fails every bench run at gate level while the resynthesized B0 netlist passes
-them, so B0 as built is not usable. Its sign-off also misses setup at SS by
-25.0 ps on six paths from the new enable flop, and nine ring address ports
-meet new gates ahead of their input buffers. All three stand in
-`signoff/pending` (`runs/r14_b0_eco.rst`). Release 1.0 is not made.
+**Status: A0 signed off; B0 passes its own sign-off configuration on the
+route-stage A0 database (r15) and is being made again on the signed-off A0
+by the release run (r16); release 1.0 is not yet recorded.**
+
+* `make signoff` from a clean checkout of commit `8ef5bb2` (run r16) rebuilt
+  A0 to GDS and through the repair stage and the `signoff` command gave
+  **SIGNOFF PASS** on it (27 checks passed; the same figures as r13, so the
+  flow repeats exactly at 8 threads). Of the project's own scripts all pass
+  but the clock report, which finds three east port registers 33.0 ps from
+  the east edge's mean at SS against 30 ps (three attempts, listed in
+  `signoff/pending`).
+* The fixed B0 ECO stage ran through detailed routing on that run's
+  finish-stage A0 database (run r15, `runs/r15_b0_fixed_eco.rst`): 293 cells
+  added, none moved; equivalence with the patched RTL, gate-level bench,
+  frozen clock tree, placement and pins, timing (+57.3 ps setup at SS), IR,
+  routing, LVS and DRC all pass under `signoff/fortore_hmm_b0.toml`. The
+  r14 misses are gone and their pending rows removed.
+* The release run r16 is making B0 on the repaired A0 database with the same
+  ECO stage; commit `90b02d4` (the pending rows, the step-path check and the
+  timing table) was pulled into its clone before its B0 sign-off. Its B0
+  figures and release 1.0 are not recorded in this commit.
 
 ## Targets and results
 
 The RTL, model and bench figures come from commit `21df36d` (stash depth
-24, RTL frozen). The A0 sign-off figures come from run r13
-(`runs/r13_repair_signoff.rst`); earlier runs are listed in
+24, RTL frozen). A0's sign-off figures come from run r16 (the release run,
+identical to r13, `runs/r13_repair_signoff.rst`); B0's from run r15
+(`runs/r15_b0_fixed_eco.rst`), whose hold and port-register figures are those
+of the unrepaired A0 database it started from. Earlier runs are listed in
 `runs/runs.csv`. Figures through the SRAM macros rest on their typical-only
 Liberty views and are estimates.
 
-| Target | Required | A0, measured | Run |
+| Target | Required | A0, measured (r16) | B0, measured (r15) |
 |---|---|---|---|
-| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | bench `workload`, signoff goals r13 |
-| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | bench, all twelve runs, r13 |
-| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | bench `step_rate`, r13 |
-| Bench coverage | 90% lines and branches | 100% | signoff coverage r13 |
-| Bench mutants | 85% all, 70% control | 30 of 30, 19 of 20 | signoff mutants r13 |
-| Gate-level bench | all runs, four starts | 24 of 24 on the synthesized and routed netlists | signoff gatesim r13 |
-| Equivalence | netlist = synthesis = RTL | proved on the repaired netlist | signoff equiv, rtl r13 |
-| Crossings | every crossing listed | 8 of 8 items | signoff crossings r13 |
-| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | signoff slack r13 |
-| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | signoff slack r13 |
-| Slew and load, sign-off | Liberty and SDC limits | 0 pins over at every corner (worst 279.5 ps at SS, limit 320) | signoff electrical r13 |
-| Clock-pin slew, TT | 60 ps | 55.4 ps | signoff clocks r13 |
-| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | signoff clocks r13 |
-| Port registers, per edge | within 30 ps of the edge's mean | west 10.5 ps, east 33.0 ps at SS (open); TT 22.5, FF 16.6 | `scripts/clock_report.tcl` on the sign-off extraction, r13 |
-| Displacement step slack | at least 150 ps in A0 | +304.9 ps (SS) | openroad on the sign-off database, r13 |
-| Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | signoff goals, `make check-floorplan` r13 |
-| Starting utilization | 50% | 50.0%; 56.3% placed | `make check-floorplan`, signoff r13 |
-| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | `scripts/vt_mix.tcl` r13 |
-| Scan chains | at most 400 flops, one domain | 20 chains, 323/324 core, 137/138 ring; shift simulation passes | `scripts/scan_shift_sim.py` r13 |
-| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | `scripts/reset_xcheck.py` r13 |
-| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | signoff r13 |
-| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | signoff ir r13 |
-| DRC | no marker beyond a stock block's | 0 beyond a stock block's | signoff drc r13 (a sample of the windows) |
-| LVS, routing | clean | pass; router 0 violations | signoff r13 |
-| Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | signoff power r13 |
+| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s |
+| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | 8 in every run |
+| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | 2.0 cycles per eviction |
+| Bench coverage | 90% lines and branches | 100% (361 lines, 135 branches) | 100% (369 lines, 141 branches) |
+| Bench mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Gate-level bench | all runs, four starts | 24 of 24, synthesized and routed netlists | 24 of 24, resynthesized and ECO netlists |
+| Equivalence | netlist = synthesis = RTL | proved on the repaired netlist | ECO netlist = resynthesized patched RTL = patched Verilog |
+| Crossings | every crossing listed | 8 of 8 items | 8 of 8 items, the enable copy among them |
+| ECO size | at most 400 cells added or moved | - | 293 added, 0 moved (24 A0 gates removed) |
+| Frozen against A0 | clock tree, macros, pins, placement | - | pass |
+| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +57.3 ps (func SS) |
+| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +4.4 ps (FF), +9.2 ps (TT), +2.0 ps (SS) |
+| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 280.7 ps at SS) |
+| Clock-pin slew, TT | 60 ps | 55.4 ps | 50.2 ps |
+| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 56.3 ps |
+| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open); TT 22.5, FF 16.6 | 39.6 ps west at SS (open; unrepaired A0) |
+| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +57.3 ps (SS) |
+| Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | same, frozen |
+| Starting utilization | 50% | 50.0%; 56.3% placed | - |
+| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 5.0% of 42,564 cells |
+| Scan chains | at most 400 flops, one domain | 20 chains, shift simulation passes | 20 chains, 6,116 flops, shift simulation passes |
+| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | 0 unknown, RTL and ECO netlist |
+| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,564 on the unrepaired base |
+| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS, estimate |
+| DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same |
+| LVS, routing | clean | pass; router 0 violations | pass; router 0 violations |
+| Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) |
+
+The step-path figures come from `make step-path` (`scripts/step_path.tcl`)
+on each sign-off extraction; A0's matches the hand measurement of r13. The
+timing tables of every mode and corner are in the run records, written by
+`scripts/timing_table.py` from the command's own report.
 
 The design is one flat level, so no flat-timing script across a hierarchy is
 needed.
@@ -84,29 +100,25 @@ Closed: the specification, reference model and bench; the RTL of every unit
 at full size; the constraints for `func` and `shift`; the flow to GDS with the
 floorplan, power grid, pins, scan chains, bank clocks, clock-leaf repair,
 slew repair on the final global routes and the repair stage on the routed
-block; A0 sign-off (r13, SIGNOFF PASS); the project's scan, reset, Vt, strap
-and floorplan checks; the B0 model, bench cases, RTL patch, ECO stage and
-sign-off configuration; the hand-off views (`make views`) and the integration
-notes.
+block; A0 sign-off (r13, repeated from a clean checkout in r16, SIGNOFF
+PASS); the project's scan, reset, Vt, strap, step-path and floorplan checks;
+the B0 model, bench cases, RTL patch, ECO stage and sign-off configuration,
+and B0's sign-off on the route-stage A0 (r15); the hand-off views
+(`make views`) and the integration notes.
 
 Open:
 
 * The clock report's per-edge limit: three east port registers 33.0 ps from
-  the east mean at SS, against 30 ps (r13). Three attempts missed it (r10,
-  r12, r13; see `signoff/pending` and the run records). Sign-off's own port
-  skew bar, 62.5 ps from the clock's mean, passes at 50.5 ps.
-* B0 (run r14): the ECO netlist fails all twelve bench runs at gate level
-  (lookups miss after adds): the scan insertion moved a buffer shared with
-  logic onto the new enable copy. The fixed ECO script passes equivalence and
-  gate-level simulation on the placed block but has not been routed;
-  setup at func SS -25.0 ps on six endpoints from
-  `u_core.u_engine.victim_policy_copy` to the result bank addresses, and
-  nine `ring_in_addr` ports without an input buffer ahead of the ECO's new
-  gates. The fixes (sizing or buffering that flop's net, and taking the
-  buffered port nets) need another run of the ECO stage.
-* Release 1.0: not made, since B0 is not signed off. The B0 RTL patch,
-  model, bench (12 of 12 runs on the patched RTL, coverage 100%) and
-  resynthesized netlist are sound; the ECO stage is what fails.
+  the east mean at SS, against 30 ps (r13, r16). Three attempts missed it
+  (r10, r12, r13; see `signoff/pending` and the run records). Sign-off's own
+  port skew bar, 62.5 ps from the clock's mean, passes at 50.5 ps. B0 keeps
+  A0's clock tree, so it inherits the miss.
+* B0 on the signed-off A0 database and release 1.0: the release run r16 is
+  making them; this commit records neither.
+* The displacement step in B0 keeps 57.3 ps at SS (r15). The victim select
+  costs about 240 ps of the step path, more than the 150 ps that the
+  specification reserves for it in A0; the path is met because A0 closed it
+  at +304.9 ps.
 * A ring reset that lands while the core is taking a command can leave the
   core's copy of the B0 enable under either value (interface document,
   section 2.4); the add then runs under 0 or under the old setting.
@@ -129,6 +141,7 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `make b0` | the B0 ECO on the repaired A0 block, in `build/b0` |
 | `make b0-bench` | the A0 bench run that the B0 bench has no room for, on the patched RTL |
 | `make views` | hand-off views of A0 and B0 in `build/views` |
+| `make step-path` | the displacement step's slack at SS on the sign-off extraction (150 ps for A0, met for B0); part of the sign-off scripts |
 | `make picture` | scales the finish stage's routing view into `runs/fortore_hmm_routed.png` |
 
 ## Layout of the repository
