@@ -88,6 +88,23 @@ same database and extraction afterwards from commit ``90b02d4``:
    STEP result banks: slack   304.9 ps, from u_core.u_engine.step_way[0].key_word[5]$_DFF_P_/QN to u_core.u_banks.result_b3.u_macro/addr_in[5]
    STEP_PATH PASS  worst step path slack 304.9 ps at SS, limit 150.0 ps
 
+Views
+=====
+
+``make views RESULTS_a0=<this run's repaired A0 folder> VIEWS_THREADS=3``
+built every view of both revisions in about 25 minutes, with B0's taken from
+the r15 database (this run's B0 was still routing), and read each back:
+
+.. code-block:: text
+
+   a0 VIEWS_CHECK PASS  SS: worst slack func setup 128.2 hold 23.6, shift setup 7092.6 hold 33.6; 771 ports compared, model optimistic by at most: setup 29.4, latest 26.6, hold 48.1, earliest 62.6 ps
+   a0 VIEWS_CHECK PASS  FF: worst slack func setup 452.4 hold 7.3, shift setup 7241.4 hold 11.3; 771 ports compared, model optimistic by at most: setup 16.2, latest 16.7, hold 26.3, earliest 34.6 ps
+   b0 VIEWS_CHECK PASS  SS: worst slack func setup 57.3 hold 2.0, shift setup 7075.0 hold 34.6; 771 ports compared, model optimistic by at most: setup 29.3, latest 26.9, hold 48.1, earliest 62.3 ps
+   b0 VIEWS_CHECK PASS  FF: worst slack func setup 441.3 hold 4.4, shift setup 7231.5 hold 8.9; 771 ports compared, model optimistic by at most: setup 16.2, latest 17.0, hold 26.3, earliest 34.3 ps
+
+``make views-check-negative`` (the FF model judged against the SS block)
+failed as it must: ``failed as expected: check_wrong_corner.log``.
+
 B0
 ==
 
