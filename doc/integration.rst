@@ -21,7 +21,8 @@ victim-policy ECO of the specification, section 12, made on the A0 database
 with the outline, pins, banks and clock tree unchanged, so its views replace
 A0's one for one. B0 behaves as A0 at every port until software sets the
 policy enable (section 9). The figures in these notes are A0's, from run r13
-unless another run is named.
+(repeated to the digit by the release run r16) unless another run is named;
+B0's sign-off figures from the release run are in the README.
 
 2 Views
 =======

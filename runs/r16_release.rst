@@ -108,4 +108,106 @@ failed as it must: ``failed as expected: check_wrong_corner.log``.
 B0
 ==
 
-Not recorded in this commit: the ECO stage was routing when it was written.
+``make signoff-b0`` ran the ECO stage on this run's repaired A0 database
+(about 90 minutes, detailed routing on 8 threads ending with no violation):
+
+.. code-block:: text
+
+   ECO cells: 292 added, 0 moved, 0 resized, 24 removed; fillers 329 removed, 662 added
+   ECO nets: 22687 changed nets routed, 110 other nets with a changed wire
+
+The ``signoff`` command on ``signoff/fortore_hmm_b0.toml`` gave **SIGNOFF
+PASS** (28 checks passed; lock, antenna, rebuilt, levels, faults and record
+not applicable), among them equiv (the ECO netlist against the resynthesized
+patched RTL), rtl (against the patched Verilog), gatesim (24 of 24: every
+bench run, the B0 cases ``b0_policy`` and ``b0_ring_registers`` among them,
+from four starts on the resynthesized and the ECO netlists), frozen (clock
+tree, placement, pins, pin order and outline: 0 changes beyond the listed
+ECO registers, clones and removed gates; every ``except`` name matches a
+change), crossings (8 of 8, the enable copy among them), goals (ECO cells
+292 of 400) and IR. It wrote B0's figures to ``runs/signoff.csv``.
+
+Timing and IR, from the command's report (``scripts/timing_table.py``):
+
+.. code-block:: text
+
+   fortore_hmm_b0: PASS
+
+   ===== ====== ============ ========= ====== ========================================================================================================
+   Mode  Corner Check        Slack, ps Status Path                                                                                                    
+   ===== ====== ============ ========= ====== ========================================================================================================
+   func  FF     hold               7.6 pass   u_core.u_carry.result_key[13]$_DFF_P_/QN to u_core.u_resolve.res_fingerprint[13]$_SDFF_PN0_/D
+   func  SS     hold              23.3 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   func  TT     hold              14.4 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   func  FF     output_hold       33.6 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   func  SS     output_hold       76.5 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   func  TT     output_hold       48.4 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   func  FF     output_setup     448.1 pass   u_core.u_resolve.res_fingerprint[26]$_SDFF_PN0_/QN to res_out_fingerprint[26]
+   func  SS     output_setup     299.3 pass   u_core.u_resolve.res_fingerprint[24]$_SDFF_PN0_/QN to res_out_fingerprint[24]
+   func  TT     output_setup     395.6 pass   u_core.u_resolve.res_fingerprint[24]$_SDFF_PN0_/QN to res_out_fingerprint[24]
+   func  FF     setup            521.7 pass   u_core.u_engine.victim_policy_copy$_DFF_P_/QN to u_core.u_banks.key_a3.u_macro/addr_in[7]
+   func  SS     setup             58.1 pass   u_core.u_engine.step_way[0].key_word[53]$_DFF_P__clone/QN to u_core.u_banks.result_b3.u_macro/addr_in[5]
+   func  TT     setup            381.2 pass   u_core.u_engine.step_way[0].key_word[53]$_DFF_P__clone/QN to u_core.u_banks.result_b3.u_macro/addr_in[5]
+   shift FF     hold               7.6 pass   u_core.u_carry.result_key[13]$_DFF_P_/QN to u_core.u_resolve.res_fingerprint[13]$_SDFF_PN0_/D
+   shift SS     hold              23.3 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   shift TT     hold              14.4 pass   u_core.u_banks.capture[3].result_word[6]$_DFF_P_/QN to u_core.u_compare.way_metadata[6]$_DFF_P_/D
+   shift FF     output_hold       33.6 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   shift SS     output_hold       76.5 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   shift TT     output_hold       48.4 pass   u_core.u_resolve.res_priority[1]$_SDFF_PN0_/QN to res_out_priority[1]
+   shift FF     output_setup    7230.1 pass   u_ring.u_busy_sync.stage_2$_DFF_P_/QN to scan_out[19]
+   shift SS     output_setup    7083.0 pass   u_ring.u_busy_sync.stage_2$_DFF_P_/QN to scan_out[19]
+   shift TT     output_setup    7175.1 pass   u_ring.u_busy_sync.stage_2$_DFF_P_/QN to scan_out[19]
+   shift FF     setup           7292.4 pass   scan_in[18] to u_ring.u_ack_sync.stage_2$_DFF_P_/SI
+   shift SS     setup           7174.7 pass   scan_in[18] to u_ring.u_ack_sync.stage_2$_DFF_P_/SI
+   shift TT     setup           7253.5 pass   scan_in[18] to u_ring.u_ack_sync.stage_2$_DFF_P_/SI
+   ===== ====== ============ ========= ====== ========================================================================================================
+
+   IR drop/VDD: 2.1516 % (at most 3), 15.1 mV at u_core.u_banks.key_a3.u_macro (149.76, 23.328) [pass]
+   IR drop/VSS: 1.9049 % (at most 3), 13.3 mV at u_core.u_banks.key_a2.u_macro (114.68, 22.944) [pass]
+
+Project scripts on B0, on the B0 sign-off extraction, and the A0 bench run
+that the B0 configuration has no room for (``make b0-bench``):
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS  0 mismatches, 20 chains, 6116 flops, 1008 shift cycles, 5201481 flop checks
+   RESET_XCHECK PASS  0 unknown outputs after reset (rtl 0 in 1340 cycles, netlist 0 in 1340 cycles)
+   VT_MIX PASS  SLVT 4.9% of 42985 cells (limit 35%)
+   CLOCK_REPORT FAIL  2 problems, port registers within 32.0 ps of their mean (limit 30), TT clock-pin slew 55.7 ps (limit 60)
+   MACRO_STRAPS PASS  16 banks, fewest M9 straps of one supply over a bank 1 (needed 1), 0 short
+   STEP_PATH PASS  worst step path slack 58.1 ps at SS, limit 0.0 ps
+   PASS  both_resets
+
+The clock report finds the three east port registers of A0's miss
+(``res_fingerprint[13]``, ``[14]`` and one more) 31.9 to 32.0 ps from the
+east edge's mean at SS, against 30 ps: B0 keeps A0's clock tree.
+
+Displacement step path
+======================
+
+.. code-block:: text
+
+   A0  STEP key    banks: slack   327.3 ps, from u_core.u_engine.step_way[0].key_word[5]$_DFF_P_/QN to u_core.u_banks.key_b3.u_macro/addr_in[5]
+   A0  STEP result banks: slack   304.9 ps, from u_core.u_engine.step_way[0].key_word[5]$_DFF_P_/QN to u_core.u_banks.result_b3.u_macro/addr_in[5]
+   B0  STEP key    banks: slack    80.3 ps, from u_core.u_engine.step_way[0].key_word[53]$_DFF_P__clone/QN to u_core.u_banks.key_b3.u_macro/addr_in[5]
+   B0  STEP result banks: slack    58.1 ps, from u_core.u_engine.step_way[0].key_word[53]$_DFF_P__clone/QN to u_core.u_banks.result_b3.u_macro/addr_in[5]
+
+In B0 the path runs from a clone of a step-register priority bit through
+the victim select, the fingerprint fold and the bank address mux; the victim
+select costs about 247 ps of it.
+
+Result
+======
+
+``make signoff`` ended with exit status 2 at about 20:40, after 6 h 31 min:
+both ``signoff`` runs passed, and the only failing part was the clock
+report's per-edge port-register limit, on A0 (33.0 ps) and on B0 (32.0 ps),
+the item that ``signoff/pending`` lists after three attempts. Every other
+project script and every negative run passed.
+
+Not checked
+===========
+
+The views of B0 were built and read back from the r15 database, not from
+this run's B0 database. Figures through the banks rest on their typical-only
+timing views and are estimates.

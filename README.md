@@ -13,69 +13,69 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 
 The picture shows the A0 block as the flow's finish stage routed it (runs
 r12 and r16 give the same database), before the repair stage. B0 differs
-from it by 293 cells, too few to see at this scale.
+from it by 292 cells, too few to see at this scale.
 
-**Status: A0 signed off; B0 passes its own sign-off configuration on the
-route-stage A0 database (r15) and is being made again on the signed-off A0
-by the release run (r16); release 1.0 is not yet recorded.**
+**Status: release 1.0. A0 and B0 are each signed off by the `signoff`
+command (SIGNOFF PASS); one project check, the clock report's per-edge
+port-register limit, stays open on both after three attempts.**
 
-* `make signoff` from a clean checkout of commit `8ef5bb2` (run r16) rebuilt
-  A0 to GDS and through the repair stage and the `signoff` command gave
-  **SIGNOFF PASS** on it (27 checks passed; the same figures as r13, so the
-  flow repeats exactly at 8 threads). Of the project's own scripts all pass
-  but the clock report, which finds three east port registers 33.0 ps from
-  the east edge's mean at SS against 30 ps (three attempts, listed in
-  `signoff/pending`).
-* The fixed B0 ECO stage ran through detailed routing on that run's
-  finish-stage A0 database (run r15, `runs/r15_b0_fixed_eco.rst`): 293 cells
-  added, none moved; equivalence with the patched RTL, gate-level bench,
-  frozen clock tree, placement and pins, timing (+57.3 ps setup at SS), IR,
-  routing, LVS and DRC all pass under `signoff/fortore_hmm_b0.toml`. The
-  r14 misses are gone and their pending rows removed.
-* The release run r16 is making B0 on the repaired A0 database with the same
-  ECO stage; commit `90b02d4` (the pending rows, the step-path check and the
-  timing table) was pulled into its clone before its B0 sign-off. Its B0
-  figures and release 1.0 are not recorded in this commit.
+Release 1.0 is run r16 (`runs/r16_release.rst`): `make signoff` from a clean
+checkout, with an empty build folder, on a freshly set-up machine. The clone
+started at commit `8ef5bb2`, which built A0 and signed it off; commit
+`90b02d4` (B0's pending rows removed after r15, the step-path check, the
+timing table formatter) was pulled before B0's sign-off ran, and changes no
+input of the flow, the repair stage or the ECO stage. The inputs of the run
+are therefore those of `90b02d4`; later commits add only records and
+documents. The target exited with status 2, for the clock report alone:
+
+* A0: rebuilt to GDS and through the repair stage; **SIGNOFF PASS**, 27
+  checks, with r13's figures to the digit.
+* B0: the victim-policy ECO on A0's repaired database, 292 cells added and
+  none moved; **SIGNOFF PASS**, 28 checks, among them equivalence with the
+  patched RTL, the gate-level bench with the B0 cases, the frozen clock
+  tree, placement and pins, and timing and IR.
+* Project scripts: all pass on both revisions but the clock report, which
+  finds three east port registers 33.0 ps (A0) and 32.0 ps (B0) from the east
+  edge's mean at SS against 30 ps (`signoff/pending`).
 
 ## Targets and results
 
 The RTL, model and bench figures come from commit `21df36d` (stash depth
-24, RTL frozen). A0's sign-off figures come from run r16 (the release run,
-identical to r13, `runs/r13_repair_signoff.rst`); B0's from run r15
-(`runs/r15_b0_fixed_eco.rst`), whose hold and port-register figures are those
-of the unrepaired A0 database it started from. Earlier runs are listed in
-`runs/runs.csv`. Figures through the SRAM macros rest on their typical-only
-Liberty views and are estimates.
+24, RTL frozen) and the B0 patch in `eco/`. Every other figure comes from
+run r16 (`runs/r16_release.rst`); the views' figures from `make views` on
+its databases. Earlier runs are listed in `runs/runs.csv`. Figures through
+the SRAM macros rest on their typical-only Liberty views and are estimates.
 
-| Target | Required | A0, measured (r16) | B0, measured (r15) |
+| Target | Required | A0, measured | B0, measured |
 |---|---|---|---|
 | Lookup rate | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s |
-| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | 8 in every run |
+| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | 8 in every run (min = max) |
 | Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | 2.0 cycles per eviction |
 | Bench coverage | 90% lines and branches | 100% (361 lines, 135 branches) | 100% (369 lines, 141 branches) |
 | Bench mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Gate-level bench | all runs, four starts | 24 of 24, synthesized and routed netlists | 24 of 24, resynthesized and ECO netlists |
 | Equivalence | netlist = synthesis = RTL | proved on the repaired netlist | ECO netlist = resynthesized patched RTL = patched Verilog |
 | Crossings | every crossing listed | 8 of 8 items | 8 of 8 items, the enable copy among them |
-| ECO size | at most 400 cells added or moved | - | 293 added, 0 moved (24 A0 gates removed) |
-| Frozen against A0 | clock tree, macros, pins, placement | - | pass |
-| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +57.3 ps (func SS) |
-| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +4.4 ps (FF), +9.2 ps (TT), +2.0 ps (SS) |
-| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 280.7 ps at SS) |
-| Clock-pin slew, TT | 60 ps | 55.4 ps | 50.2 ps |
-| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 56.3 ps |
-| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open); TT 22.5, FF 16.6 | 39.6 ps west at SS (open; unrepaired A0) |
-| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +57.3 ps (SS) |
+| ECO size | at most 400 cells added or moved | - | 292 added, 0 moved (24 A0 gates removed) |
+| Frozen against A0 | clock tree, macros, pins, placement | - | 0 changes beyond the listed ECO cells |
+| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +58.1 ps (func SS) |
+| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +7.6 ps (FF), +14.4 ps (TT), +23.3 ps (SS) |
+| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 283.8 ps at SS) |
+| Clock-pin slew, TT | 60 ps | 55.4 ps | 55.7 ps |
+| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 51.4 ps |
+| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open) | 32.0 ps east at SS (open) |
+| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +58.1 ps (SS) |
 | Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | same, frozen |
 | Starting utilization | 50% | 50.0%; 56.3% placed | - |
-| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 5.0% of 42,564 cells |
-| Scan chains | at most 400 flops, one domain | 20 chains, shift simulation passes | 20 chains, 6,116 flops, shift simulation passes |
+| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells |
+| Scan chains | at most 400 flops, one domain | 20 chains, 6,098 flops; shift simulation passes | 20 chains, 6,116 flops; shift simulation passes |
 | Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | 0 unknown, RTL and ECO netlist |
-| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,564 on the unrepaired base |
-| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS, estimate |
+| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 |
+| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate |
 | DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same |
 | LVS, routing | clean | pass; router 0 violations | pass; router 0 violations |
 | Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) |
+| Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back |
 
 The step-path figures come from `make step-path` (`scripts/step_path.tcl`)
 on each sign-off extraction; A0's matches the hand measurement of r13. The
@@ -100,28 +100,27 @@ Closed: the specification, reference model and bench; the RTL of every unit
 at full size; the constraints for `func` and `shift`; the flow to GDS with the
 floorplan, power grid, pins, scan chains, bank clocks, clock-leaf repair,
 slew repair on the final global routes and the repair stage on the routed
-block; A0 sign-off (r13, repeated from a clean checkout in r16, SIGNOFF
-PASS); the project's scan, reset, Vt, strap, step-path and floorplan checks;
-the B0 model, bench cases, RTL patch, ECO stage and sign-off configuration,
-and B0's sign-off on the route-stage A0 (r15); the hand-off views
-(`make views`) and the integration notes.
+block; A0 sign-off (r13, repeated from a clean checkout in r16); the B0
+model, bench cases, RTL patch, ECO stage, sign-off configuration and B0
+sign-off (r16); the project's scan, reset, Vt, strap, step-path and floorplan
+checks on both; the hand-off views of both (`make views`) and the
+integration notes; release 1.0 (r16).
 
 Open:
 
-* The clock report's per-edge limit: three east port registers 33.0 ps from
-  the east mean at SS, against 30 ps (r13, r16). Three attempts missed it
-  (r10, r12, r13; see `signoff/pending` and the run records). Sign-off's own
-  port skew bar, 62.5 ps from the clock's mean, passes at 50.5 ps. B0 keeps
-  A0's clock tree, so it inherits the miss.
-* B0 on the signed-off A0 database and release 1.0: the release run r16 is
-  making them; this commit records neither.
-* The displacement step in B0 keeps 57.3 ps at SS (r15). The victim select
-  costs about 240 ps of the step path, more than the 150 ps that the
-  specification reserves for it in A0; the path is met because A0 closed it
-  at +304.9 ps.
+* The clock report's per-edge limit: three east port registers 33.0 ps (A0)
+  and 32.0 ps (B0) from the east mean at SS, against 30 ps (r16). Three
+  attempts missed it (r10, r12, r13; see `signoff/pending` and the run
+  records). Sign-off's own port skew bar, 62.5 ps from the clock's mean,
+  passes at 50.5 and 51.4 ps. B0 keeps A0's clock tree, so it cannot move.
+* The displacement step in B0 keeps 58.1 ps at SS. The victim select costs
+  about 247 ps of the step path, more than the 150 ps that the specification
+  reserves for it in A0; the path is met because A0 closed it at +304.9 ps.
 * A ring reset that lands while the core is taking a command can leave the
   core's copy of the B0 enable under either value (interface document,
   section 2.4); the add then runs under 0 or under the old setting.
+* Bench mutant 105 (`insert_engine.v`, `~in_stash` stuck at 1) survives on
+  both revisions; the verification plan gives why no input can show it.
 
 ## Use
 
