@@ -105,6 +105,14 @@ the r15 database (this run's B0 was still routing), and read each back:
 ``make views-check-negative`` (the FF model judged against the SS block)
 failed as it must: ``failed as expected: check_wrong_corner.log``.
 
+Once this run's B0 was signed off, ``make views-b0 RESULTS_b0=<this run's B0
+folder> VIEWS_THREADS=4`` built B0's views again from it and read them back:
+
+.. code-block:: text
+
+   b0 VIEWS_CHECK PASS  SS: worst slack func setup 58.1 hold 23.3, shift setup 7070.3 hold 33.3; 771 ports compared, model optimistic by at most: setup 29.2, latest 26.7, hold 45.0, earliest 62.4 ps
+   b0 VIEWS_CHECK PASS  FF: worst slack func setup 446.4 hold 7.6, shift setup 7225.1 hold 12.1; 771 ports compared, model optimistic by at most: setup 16.1, latest 16.8, hold 24.8, earliest 34.4 ps
+
 B0
 ==
 
@@ -205,9 +213,12 @@ report's per-edge port-register limit, on A0 (33.0 ps) and on B0 (32.0 ps),
 the item that ``signoff/pending`` lists after three attempts. Every other
 project script and every negative run passed.
 
+Continuous integration (``.ci/run`` with an empty HOME) passed on commit
+``8ef5bb2`` before this run and on ``1ad8e96``, the commit that records it
+(``ci: 4 passed, 0 failed``).
+
 Not checked
 ===========
 
-The views of B0 were built and read back from the r15 database, not from
-this run's B0 database. Figures through the banks rest on their typical-only
+Figures through the banks rest on their typical-only
 timing views and are estimates.
