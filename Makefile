@@ -155,3 +155,4 @@ include mk/signoff_scripts.mk
 include mk/views.mk
 include mk/b0.mk
 include mk/b0_bench.mk
+include mk/c0.mk

@@ -75,3 +75,28 @@ S6    The B0 tie rule named no victim when the pointer stood   medium   The vict
       on a way that was not tied.                                       cyclically from the pointer, starting at the pointer's own   7, 3 and 9 with the pointer at way 1 evict
                                                                         way; the pointer advances by one after every eviction.       way 2
 ===== ======================================================== ======== ============================================================ ============================================
+
+4 C0 plan review
+================
+
+The C0 plan of specification section 10.6 (outline, floorplan, pins, grid
+and tree) was read before the first C0 run by a reader with only the
+requirements and the plan, who recomputed its figures and reported the
+faults below. The outline, channel and band track counts, pin spans, strap
+cover of every bank, static drop per bank, hold at FF and the cell fit were
+recomputed and found sound (band 81% of its own M4 and M6 tracks once the
+rail stacks are counted, 47% with M6 over the bank rows).
+
+===== ======================================================== ======== ============================================================ ============================================
+No.   Failing case                                             Severity Fix                                                          Covered by
+===== ======================================================== ======== ============================================================ ============================================
+C1    C0's clock-tree hook was still A0's, which moves port    high     C0's hook builds leaves of their own for each edge's port    ``clock_report`` on C0's signed-off
+      registers between leaves, the step that held A0 at               registers and no longer moves registers between leaves.      block
+      33 ps against the 30 ps per-edge limit.
+C2    One branch buffer per edge driving 45 west leaves takes  medium   The join net is chosen from the predicted register arrival   ``clock_report`` on C0's signed-off
+      67 ps at SS and slews near 60 ps at TT; joined at the             (join net, gate, branch and leaf delay); leaf drivers take   block, TT slew and both edges
+      mean's net the west registers land about 105 ps late,             at most about 12 leaves each, and the branches of the
+      and branches of 3 and 45 leaves differ by 33 ps.                  gates of one edge are balanced by load.
+C3    The 50% starting utilization cannot hold: it needs a     medium   C0's outline follows its area goal, which replaces the 50%   ``check-floorplan-c0`` (die area at most
+      26,528 um2 core, more than the 23,800 um2 die.                    rule; the starting utilization is reported (59.3%).          23,800 um2, utilization reported)
+===== ======================================================== ======== ============================================================ ============================================

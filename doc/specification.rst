@@ -16,7 +16,9 @@ behind each 400G port's HPACK decoder. Headers arrive as 512-bit beats with a
 12-bit tenant, an 8-bit header-name index and start and end flags, valid-only
 with no backpressure. The block is one flat level, ``fortore_hmm``, closed on
 ASAP7 at 800 MHz. Two revisions exist: A0, the frozen netlist, and B0, A0
-plus the victim-policy change of section 12.
+plus the victim-policy change of section 12. C0 is a derivative with B0's
+function, implemented again from synthesis in a die of 85% of the area
+(section 10.6).
 
 The rule table is a two-table cuckoo hash. Table A holds each rule's primary
 bucket and table B its alternate bucket. Each table has 256 buckets of four
@@ -600,6 +602,108 @@ micron is 60% of that of M4 and M5. M8 and M9 carry only the
 grid. Global routing keeps back 50% of M2, 40% of M3, 35% of M4, 20% of M5
 and M6 and 10% of M7, which leaves the lower layers room for pin access in
 the dense band between the bank rows.
+
+10.6 C0 outline and floorplan
+-----------------------------
+
+C0 carries B0's function (section 12) in a die of at most 23,800 um2, 85% of
+the A0 and B0 die. The outline keeps the 1.6:1 shape with west and east as
+the short edges and the 2.16 um margin. The core takes the most whole rows
+for which the die stays within the goal: 435 rows, a core of 190.51 x
+117.45 um and a die of 194.83 x 121.77 um (23,724.7 um2). The first C0
+synthesis (4,837.0 um2 of cells, 8,426.9 um2 of banks) gives a starting
+utilization of 59.3%. The area goal replaces A0's rule of 50% starting
+utilization, which would need a core of 26,528 um2, more than the whole
+die.
+
+The bank rows stay as in A0, table A along the south core edge and table B
+along the north edge, with the same orientations, so the band between them
+still holds the address, capture, compare and engine logic. The table below
+compares the two floorplans.
+
+=================================== ============== ==============
+Figure                              A0 and B0      C0
+=================================== ============== ==============
+Core                                207.41 x 127.98 190.51 x 117.45
+Bank channel                        10 um          6 um
+Bank row width                      140.32 um      124.32 um
+West flank (core edge to row)       33.5 um        38.0 um
+East flank                          33.5 um        28.2 um
+Gap between the bank rows           43.9 um       33.4 um
+Halo above and below the rows       2.0 um         1.08 um
+Rows of cells in the band           40 um          31.2 um
+Area left to cells                  13,840 um2     11,320 um2
+=================================== ============== ==============
+
+The channel carries the 139 signal pins of the key bank and the 75 of the
+result bank, which leave the M4 pin edges and turn onto vertical tracks.
+After the global-route derating of section 10.5 a 6 um channel offers 100
+tracks on M3, 100 on M5 and 84 on M7, 284 for 214 nets, and the banks on
+either side leave M5 and M7 free above them. The narrower channels move
+16 um of row width into the flanks. The rows start 38 um from the west core
+edge, because the west flank holds the input register and the hash, the
+largest units after the stash, while the east flank holds the resolver, the
+output register and the ring under its pins.
+
+The horizontal demand on a cut through the band at the engine is estimated
+below from the units of section 5 and section 6, counting each bus once
+where it crosses.
+
+========================================= =======
+Bus across the band's centre              Nets
+========================================= =======
+lookup key to the compares and the stash  52
+bucket addresses ``b1`` and ``b2``        16
+way winners toward the resolver           148
+step register inputs, one side            192
+write data to the banks                   96
+step address and bank enables             32
+stash winner and refill                   100
+total                                     636
+========================================= =======
+
+The band's 33.4 um between the rows offers, after derating, 452 tracks on
+M4 and 417 on M6 (M2 is left to the cells' own wiring), so the band alone
+would run at 73%, or 81% once the stacks from the rails to each M9 strap
+are counted against M4 and M6. M6 is free above the banks apart from the
+stacks under the M8 straps, which take 37% of it, and adds 328 tracks over
+each row. On all the tracks the estimate is 47%, against 56% for A0's band
+alone.
+The first C0 placement's record sets this estimate beside the measured
+global-route congestion.
+
+The displacement step's address leaves the engine at the centroid of the
+sixteen address pins, about x = 104 um. The farthest address pins, at the
+mouths of way 0 and way 3, lie 68 to 73 um away (Manhattan), against about
+82 um in A0, and the address pins span 99 um against 115 um.
+
+Every port keeps A0's order along its edge, so the decoder, the steering
+block and the ring abut C0 as they abut A0. The west, east and south ports
+keep A0's coordinates: the 537 west ports (headers, clock and reset) lie
+between 3.8 and 110.4 um at two M4 tracks each, within the 121.8 um edge.
+The ring ports keep A0's order and spacing and start 5 um east of the bank
+row. The order comes from A0's routed block as a table in the flow.
+
+The power grid is A0's (section 10.3) with the same layers, widths, pitch
+and cut pitches. The M9 pitch leaves both supplies over every bank wherever
+the rows start, because pitch plus strap width (7.6 um) is less than the
+8.36 um result bank. Each bank is fed through the same stacks as in A0, so
+the drop is expected near A0's 2.2% and is an estimate resting on the
+typical-only SRAM views.
+
+The clock tree is built at the slow corner as in section 10.4, with the same
+buffers, clustering and layers. The port registers of the west and east
+edges are planned in the tree: after the tree is built, each edge's port
+registers leave their leaves for leaf buffers of their own, placed beside
+their registers along the edge and driven from one branch per edge and
+clock gate, so that the registers of an edge differ only in their leaf
+wire. A branch drives at most about 12 leaf buffers, through a further
+level where an edge needs more. It joins the tree at the net from which the
+predicted register arrival (join net, gate, branch and leaf) lies nearest
+the clock's mean, and the branches of one edge's gates are balanced by
+their load. Each register is then neither moved between leaves nor
+lengthens another leaf, which is what held A0 at 33 ps against the 30 ps
+limit.
 
 11 Timing budget
 ================

@@ -6,7 +6,7 @@
 #   CHECK_DB          placed database (.odb), or a .def read with the kit's LEFs
 #   CHECK_SYNTH       synthesized database (1_synth.odb), or
 #   CHECK_SYNTH_AREA  synthesized cell area in um2
-#   CHECK_CONFIG      flow/config.mk
+#   CHECK_CONFIG      flow/config.mk, or flow/c0/config.mk for C0's targets
 
 set failures 0
 set checks   0
@@ -47,7 +47,13 @@ proc setting {name} {
   return [dict get $settings $name]
 }
 
-set utilization_target [expr {[setting START_UTILIZATION] / 100.0}]
+# A0 sizes its core for a starting utilization, C0 for a die area goal.
+set area_goal [dict exists $settings DIE_AREA_MAX]
+if {$area_goal} {
+  set die_area_max [setting DIE_AREA_MAX]
+} else {
+  set utilization_target [expr {[setting START_UTILIZATION] / 100.0}]
+}
 set utilization_margin 0.01
 set aspect_target      [setting OUTLINE_ASPECT]
 set aspect_margin      0.01
@@ -108,10 +114,17 @@ foreach inst $macros {
 }
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($synth_cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-  [format "(%.0f + %.0f) / %.0f um2 = %.1f%%, target %.0f%% +/- %.0f" \
-     $synth_cell_area $macro_area $core_area [expr {100 * $utilization}] \
-     [expr {100 * $utilization_target}] [expr {100 * $utilization_margin}]]
+if {$area_goal} {
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  result utilization [expr {$die_area <= $die_area_max}] \
+    [format "die %.1f um2, goal at most %.0f; (%.0f + %.0f) / %.0f um2 = %.1f%% at the start" \
+       $die_area $die_area_max $synth_cell_area $macro_area $core_area [expr {100 * $utilization}]]
+} else {
+  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
+    [format "(%.0f + %.0f) / %.0f um2 = %.1f%%, target %.0f%% +/- %.0f" \
+       $synth_cell_area $macro_area $core_area [expr {100 * $utilization}] \
+       [expr {100 * $utilization_target}] [expr {100 * $utilization_margin}]]
+}
 
 #==============================================================================
 # Outline
@@ -204,7 +217,9 @@ dict for {table ways} $banks {
     }
   }
 }
-# each row spans the four pairs and sits in the middle of the core
+# each row spans the four pairs and sits in the middle of the core, or for
+# C0 at BANK_ROW_WEST from the west core edge
+set row_west [expr {[dict exists $settings BANK_ROW_WEST] ? [setting BANK_ROW_WEST] : ""}]
 foreach table {a b} {
   set left  [$core xMax]
   set right [$core xMin]
@@ -214,10 +229,19 @@ foreach table {a b} {
       set right [expr {max($right, [[$macro getBBox] xMax])}]
     }
   }
-  set span   [microns [expr {$right - $left}]]
-  set offset [microns [expr {($left + $right) / 2 - ([$core xMin] + [$core xMax]) / 2}]]
-  if {$span > 145.0 || abs($offset) > 1.0} {
-    lappend wrong [format "row %s spans %.1f um, %.1f um off centre" $table $span $offset]
+  set span [microns [expr {$right - $left}]]
+  if {$row_west eq ""} {
+    set offset [microns [expr {($left + $right) / 2 - ([$core xMin] + [$core xMax]) / 2}]]
+    if {$span > 145.0 || abs($offset) > 1.0} {
+      lappend wrong [format "row %s spans %.1f um, %.1f um off centre" $table $span $offset]
+    }
+  } else {
+    set offset [microns [expr {$left - [$core xMin]}]]
+    set planned_span [expr {4 * (16.72 + $channel + 8.36)}]
+    if {$span > $planned_span + 0.5 || abs($offset - $row_west) > 1.0} {
+      lappend wrong [format "row %s spans %.1f um (planned %.1f) from %.1f um (planned %.1f)" \
+                       $table $span $planned_span $offset $row_west]
+    }
   }
 }
 result macros [expr {[llength $wrong] == 0}] \
@@ -274,6 +298,53 @@ foreach bterm [$block getBTerms] {
 }
 result ports [expr {$counted == 776 && [llength $misplaced] == 0}] \
   [format "%d ports, %d off their planned edge %s" $counted [llength $misplaced] [lrange $misplaced 0 5]]
+
+#==============================================================================
+# Port order
+#==============================================================================
+# C0 keeps the order of the table written from A0's block on every edge.
+if {[dict exists $settings C0_PIN_ORDER]} {
+  set order_file [string map [list {$(C0_DIR)} [file dirname [file normalize $::env(CHECK_CONFIG)]]] \
+                    [setting C0_PIN_ORDER]]
+  set planned_order {}
+  set table [open $order_file]
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "edge\t*" $line]} continue
+    lassign [split $line "\t"] edge position name
+    dict lappend planned_order $edge $name
+  }
+  close $table
+  set placed_order {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    if {[$box xMin] == [$die xMin]} {
+      dict lappend placed_order west [list [$box yMin] [$bterm getName]]
+    } elseif {[$box xMax] == [$die xMax]} {
+      dict lappend placed_order east [list [$box yMin] [$bterm getName]]
+    } elseif {[$box yMax] == [$die yMax]} {
+      dict lappend placed_order north [list [$box xMin] [$bterm getName]]
+    } else {
+      dict lappend placed_order south [list [$box xMin] [$bterm getName]]
+    }
+  }
+  set order_problems {}
+  foreach edge {west east north south} {
+    set names {}
+    if {[dict exists $placed_order $edge]} {
+      foreach entry [lsort -integer -index 0 [dict get $placed_order $edge]] {
+        lappend names [lindex $entry 1]
+      }
+    }
+    set planned [expr {[dict exists $planned_order $edge] ? [dict get $planned_order $edge] : {}}]
+    if {$names ne $planned} {
+      lappend order_problems "$edge differs ([llength $names] placed, [llength $planned] planned)"
+    }
+  }
+  result pin_order [expr {[llength $order_problems] == 0}] \
+    [format "order of %s on 4 edges, %d problems %s" [file tail $order_file] \
+       [llength $order_problems] $order_problems]
+}
 
 #==============================================================================
 # Scan chains

@@ -1,0 +1,188 @@
+###############################################################################
+# c0.mk  C0 derivative: B0's function in the smaller outline
+###############################################################################
+
+C0_HOME     := $(CURDIR)/build/c0
+C0_SRC      := $(C0_HOME)/src
+C0_STAMPS   := $(C0_HOME)/stamps
+C0_WORK     := $(C0_HOME)/flow
+C0_RESULTS  := $(C0_WORK)/results/asap7/fortore_hmm/base
+C0_REPORTS  := $(C0_WORK)/reports/asap7/fortore_hmm/base
+C0_CONFIG   := $(CURDIR)/flow/c0/config.mk
+C0_PATCHES  := $(sort $(wildcard eco/b0_*.patch)) $(sort $(wildcard eco/c0_*.patch))
+
+C0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(C0_CONFIG) \
+            WORK_HOME=$(C0_WORK) \
+            NUM_CORES=$(NUM_CORES) \
+            VERILOG_FILES="$$(echo $(C0_SRC)/rtl/*.v)" \
+            DONT_USE_CELLS="$(DONT_USE)"
+
+#==============================================================================
+# Stage inputs
+#==============================================================================
+c0_synth_inputs     = constraints/fortore_hmm_flow.sdc
+c0_floorplan_inputs = flow/c0/floorplan.tcl flow/scan_swap.tcl flow/c0/macro_place.tcl \
+                      flow/macro_keepout.tcl flow/tapcell.tcl flow/pdn.tcl \
+                      flow/parasitics.tcl
+c0_place_inputs     = flow/c0/pins.tcl flow/c0/pin_order.tsv flow/scan_stitch.tcl flow/place_repair.tcl
+c0_cts_inputs       = flow/cts_setup.tcl flow/c0/cts_repair.tcl
+c0_route_inputs     = flow/route_layers.tcl flow/route_slew.tcl
+c0_finish_inputs    =
+
+.PHONY: c0-src c0-synth c0-floorplan c0-place c0-cts c0-route c0-finish
+c0-src:       $(C0_STAMPS)/src.done
+c0-synth:     $(C0_STAMPS)/synth.done
+c0-floorplan: $(C0_STAMPS)/floorplan.done
+c0-place:     $(C0_STAMPS)/place.done
+c0-cts:       $(C0_STAMPS)/cts.done
+c0-route:     $(C0_STAMPS)/route.done
+c0-finish:    $(C0_STAMPS)/finish.done
+
+#==============================================================================
+# Patched sources
+#==============================================================================
+# B0's patch first, then any patch of C0's own; rebuilt only when the content
+# of the sources or the patches changes.
+$(C0_STAMPS)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard rtl/*.v tb/*)) $(C0_PATCHES) /dev/null > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(C0_STAMPS)/src.done: $(C0_STAMPS)/src.sha
+	rm -rf $(C0_SRC)
+	mkdir -p $(C0_SRC)
+	cp -r rtl tb $(C0_SRC)/
+	for patch in $(abspath $(C0_PATCHES)); do \
+	  patch -p1 -d $(C0_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+#==============================================================================
+# Flow stages
+#==============================================================================
+# Each stage's fingerprint covers its own scripts, the settings of
+# flow/c0/config.mk up to its section and the patched sources.
+$(C0_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(c0_$*_inputs)) /dev/null; sed -n '$($*_settings)p' $(C0_CONFIG); \
+	   cat $(C0_STAMPS)/src.sha; echo '$(DONT_USE) $(NUM_CORES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(C0_STAMPS)/synth.done: $(C0_STAMPS)/src.done $(C0_STAMPS)/synth.sha
+	$(C0_ORFS) clean_synth
+	$(C0_ORFS) synth
+	touch $@
+
+$(C0_STAMPS)/floorplan.done: $(C0_STAMPS)/synth.done $(C0_STAMPS)/floorplan.sha
+	$(C0_ORFS) clean_floorplan
+	$(C0_ORFS) do-floorplan
+	touch $@
+
+$(C0_STAMPS)/place.done: $(C0_STAMPS)/floorplan.done $(C0_STAMPS)/place.sha
+	$(C0_ORFS) clean_place
+	$(C0_ORFS) do-place
+	touch $@
+
+$(C0_STAMPS)/cts.done: $(C0_STAMPS)/place.done $(C0_STAMPS)/cts.sha
+	$(C0_ORFS) clean_cts
+	$(C0_ORFS) do-cts
+	touch $@
+
+$(C0_STAMPS)/route.done: $(C0_STAMPS)/cts.done $(C0_STAMPS)/route.sha
+	$(C0_ORFS) clean_route
+	$(C0_ORFS) do-route
+	touch $@
+
+$(C0_STAMPS)/finish.done: $(C0_STAMPS)/route.done $(C0_STAMPS)/finish.sha
+	$(C0_ORFS) clean_finish
+	$(C0_ORFS) do-finish
+	$(C0_ORFS) do-gds
+	touch $@
+
+#==============================================================================
+# Repair on the routed block
+#==============================================================================
+# As for A0: a copy of the final database in a work area of its own, timed
+# with the sign-off extraction. Its result is the database that C0 signs off.
+C0_REPAIR_HOME    := $(C0_HOME)/repair
+C0_REPAIR_INPUT   := $(C0_REPAIR_HOME)/6_final.odb
+C0_REPAIR_SPEF    := $(C0_HOME)/repair_input/parasitics
+C0_REPAIR_RESULTS := $(C0_REPAIR_HOME)/results/asap7/fortore_hmm/base
+c0_repair_inputs   = flow/route_repair.tcl flow/route_layers.tcl
+
+C0_REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(C0_CONFIG) \
+                   WORK_HOME=$(C0_REPAIR_HOME) \
+                   NUM_CORES=$(NUM_CORES) \
+                   VERILOG_FILES="$$(echo $(C0_SRC)/rtl/*.v)" \
+                   DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: c0 c0-repair
+c0: c0-repair
+c0-repair: $(C0_STAMPS)/repair.done
+
+$(C0_STAMPS)/repair.done: $(C0_STAMPS)/finish.done $(C0_STAMPS)/repair.sha
+	rm -rf $(C0_REPAIR_HOME)
+	mkdir -p $(C0_REPAIR_HOME)
+	signoff run signoff/fortore_hmm_c0.toml --only parasitics -j $(NUM_CORES) \
+	  -D results=$(C0_RESULTS) --out $(dir $(C0_REPAIR_SPEF))
+	cp $(C0_RESULTS)/6_final.odb $(C0_REPAIR_INPUT)
+	REPAIR_INPUT=$(C0_REPAIR_INPUT) REPAIR_SPEF_SLOW=$(C0_REPAIR_SPEF)/SS.spef \
+	REPAIR_SPEF_FAST=$(C0_REPAIR_SPEF)/FF.spef $(C0_REPAIR_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
+	$(C0_REPAIR_ORFS) do-gds
+	cp $(C0_RESULTS)/1_2_yosys.v $(C0_RESULTS)/scan_chains.tsv $(C0_REPAIR_RESULTS)/
+	touch $@
+
+#==============================================================================
+# Checks and sign-off
+#==============================================================================
+.PHONY: check-floorplan-c0 c0-bench signoff-c0 signoff-c0-run signoff-c0-scripts views-c0
+
+check-floorplan-c0: $(C0_STAMPS)/place.done
+	CHECK_DB=$(C0_RESULTS)/3_place.odb \
+	CHECK_SYNTH=$(C0_RESULTS)/1_synth.odb \
+	CHECK_CONFIG=flow/c0/config.mk \
+	openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# The bench run that the sign-off configuration has no room for, on C0's RTL.
+c0-bench: $(C0_STAMPS)/src.done
+	$(MAKE) --no-print-directory b0-bench B0_SRC=$(C0_SRC) B0_STAMPS=$(C0_STAMPS) \
+	  B0_BENCH_HOME=$(C0_HOME)/bench
+
+signoff-c0-run:
+	signoff run signoff/fortore_hmm_c0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fortore_hmm_c0
+
+# C0 carries B0's victim select, so its displacement step must close with no
+# reserve, as B0's does.
+C0_SCRIPTS = SCRIPTS_RESULTS=$(C0_REPAIR_RESULTS) SCRIPTS_STEP_LIMIT=0 \
+             SCRIPTS_SPEF=$(CURDIR)/build/signoff/fortore_hmm_c0/parasitics/SS.spef \
+             SCRIPTS_RUN=$(CURDIR)/build/scripts_c0
+
+signoff-c0-scripts:
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-scripts $(C0_SCRIPTS) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-negative $(C0_SCRIPTS) || status=1; \
+	exit $$status
+
+# Rebuilds C0 from an empty work area, then runs the signoff command, the
+# project's checks with their negative runs, the floorplan check and the
+# remaining bench run; every part runs, and the target fails when any does.
+signoff-c0:
+	rm -rf $(C0_HOME) build/signoff/fortore_hmm_c0 build/scripts_c0
+	$(MAKE) --no-print-directory c0
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-c0-run || status=1; \
+	$(MAKE) --no-print-directory signoff-c0-scripts || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-c0 || status=1; \
+	$(MAKE) --no-print-directory c0-bench || status=1; \
+	exit $$status
+
+#==============================================================================
+# Hand-off views
+#==============================================================================
+RESULTS_c0 ?= $(C0_REPAIR_RESULTS)
+CONFIG_c0  ?= signoff/fortore_hmm_c0.toml
+
+views-c0: $(addprefix $(VIEWS_HOME)/c0/,$(VIEWS))
