@@ -91,7 +91,7 @@ rail stacks are counted, 47% with M6 over the bank rows).
 No.   Failing case                                             Severity Fix                                                          Covered by
 ===== ======================================================== ======== ============================================================ ============================================
 C1    C0's clock-tree hook was still A0's, which moves port    high     C0's hook builds leaves of their own for each edge's port    ``clock_report`` on C0's signed-off
-      registers between leaves, the step that held A0 at               registers and no longer moves registers between leaves.      block
+      registers between leaves, the step that held A0 at                registers and no longer moves registers between leaves.      block
       33 ps against the 30 ps per-edge limit.
 C2    One branch buffer per edge driving 45 west leaves takes  medium   The join net is chosen from the predicted register arrival   ``clock_report`` on C0's signed-off
       67 ps at SS and slews near 60 ps at TT; joined at the             (join net, gate, branch and leaf delay); leaf drivers take   block, TT slew and both edges

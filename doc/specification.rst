@@ -621,19 +621,19 @@ along the north edge, with the same orientations, so the band between them
 still holds the address, capture, compare and engine logic. The table below
 compares the two floorplans.
 
-=================================== ============== ==============
-Figure                              A0 and B0      C0
-=================================== ============== ==============
-Core                                207.41 x 127.98 190.51 x 117.45
-Bank channel                        10 um          6 um
-Bank row width                      140.32 um      124.32 um
-West flank (core edge to row)       33.5 um        38.0 um
-East flank                          33.5 um        28.2 um
-Gap between the bank rows           43.9 um       33.4 um
-Halo above and below the rows       2.0 um         1.08 um
-Rows of cells in the band           40 um          31.2 um
-Area left to cells                  13,840 um2     11,320 um2
-=================================== ============== ==============
+=================================== ==================== ====================
+Figure                              A0 and B0            C0
+=================================== ==================== ====================
+Core                                207.41 x 127.98 um   190.51 x 117.45 um
+Bank channel                        10 um                6 um
+Bank row width                      140.32 um            124.32 um
+West flank (core edge to row)       33.5 um              38.0 um
+East flank                          33.5 um              28.2 um
+Gap between the bank rows           43.9 um              33.4 um
+Halo above and below the rows       2.0 um               1.08 um
+Rows of cells in the band           40 um                31.2 um
+Area left to cells                  13,840 um2           11,290 um2
+=================================== ==================== ====================
 
 The channel carries the 139 signal pins of the key bank and the 75 of the
 result bank, which leave the M4 pin edges and turn onto vertical tracks.
