@@ -94,11 +94,15 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.sha
 	$(ORFS) do-gds
 	touch $@
 
-# The README's picture, scaled down from the finish stage's routing view.
+# The README's picture: the signed-off database after the repair stage,
+# without the supply straps, scaled down.
 .PHONY: picture
-picture: $(STAMPS)/finish.done
-	convert $(WORK_HOME)/reports/asap7/fortore_hmm/base/final_routing.webp.png \
-	  -resize 640x -strip -colors 64 runs/fortore_hmm_routed.png
+picture:
+	mkdir -p build/picture
+	PICTURE_DB=$(REPAIR_RESULTS)/6_final.odb PICTURE_IMAGE=$(CURDIR)/build/picture/a0.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init -threads 2 \
+	  scripts/layout_picture.tcl > build/picture/a0.log 2>&1 || { tail build/picture/a0.log; exit 1; }
+	convert build/picture/a0.png -resize 640x -strip -colors 64 runs/fortore_hmm_routed.png
 
 #==============================================================================
 # Repair on the routed block

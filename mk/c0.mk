@@ -25,7 +25,8 @@ c0_synth_inputs     = constraints/fortore_hmm_flow.sdc
 c0_floorplan_inputs = flow/c0/floorplan.tcl flow/scan_swap.tcl flow/c0/macro_place.tcl \
                       flow/macro_keepout.tcl flow/tapcell.tcl flow/pdn.tcl \
                       flow/parasitics.tcl
-c0_place_inputs     = flow/c0/pins.tcl flow/c0/pin_order.tsv flow/scan_stitch.tcl flow/place_repair.tcl
+c0_place_inputs     = flow/c0/port_registers.tcl flow/c0/pins.tcl flow/c0/pin_order.tsv flow/scan_stitch.tcl \
+                      flow/place_repair.tcl
 c0_cts_inputs       = flow/cts_setup.tcl flow/c0/cts_repair.tcl
 c0_route_inputs     = flow/route_layers.tcl flow/route_slew.tcl
 c0_finish_inputs    =
@@ -144,7 +145,7 @@ check-floorplan-c0: $(C0_STAMPS)/place.done
 	CHECK_DB=$(C0_RESULTS)/3_place.odb \
 	CHECK_SYNTH=$(C0_RESULTS)/1_synth.odb \
 	CHECK_CONFIG=flow/c0/config.mk \
-	openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	openroad -exit -no_splash -no_init -threads 4 scripts/check_floorplan.tcl
 
 # The bench run that the sign-off configuration has no room for, on C0's RTL.
 c0-bench: $(C0_STAMPS)/src.done

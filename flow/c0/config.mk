@@ -111,6 +111,7 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(C0_DIR)/port_registers.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 # Slew and load are repaired 20% inside their limits: with no margin the

@@ -72,11 +72,8 @@ foreach inst [$block getInsts] {
 #==============================================================================
 # Port registers
 #==============================================================================
-# Port budgets count from the mean register arrival, and the port registers
-# of each edge must arrive together. A port register that arrives far from
-# its edge's mean is moved to the net, among its own clock path's upper nets
-# and the nearby leaves behind the same clock gate, whose arrival lies
-# nearest that mean. Arrivals are the late ones at the slow corner.
+# West: registers capturing hdr_in_*. East: registers launching res_out_*.
+# Arrivals are the late ones at the slow corner.
 proc clock_source {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -114,186 +111,39 @@ proc port_registers {} {
   return $found
 }
 
-# mean late arrival of the port registers of each edge
-proc edge_means {registers} {
-  set times {}
-  dict for {register edge} $registers {
-    set clk [[sta::sta_to_db_inst $register] findITerm CLK]
-    if {$clk eq "NULL"} continue
-    dict lappend times $edge [late_arrival $clk]
-  }
-  return [dict map {edge values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-}
-
 proc late_arrival {iterm} {
   set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
 }
 
-proc balance_port_registers {clock limit radius} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# mean late arrival of every register of the clock, banks excluded
+proc clock_mean {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
-
-  # registers, and the mean late arrival at their leaves
-  set arrival {}
-  set own_arrival {}
-  foreach pin [dict keys $pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set time [get_property $pin arrival_max_rise]
-    dict set own_arrival $iterm $time
-    dict lappend arrival [$iterm getNet] $time
-  }
-  set leaves {}
-  dict for {net times} $arrival {
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set box [[$driver getInst] getBBox]
-    dict set leaves $net [list [clock_source $net] \
-                            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-                            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-  }
-
-  set registers [port_registers]
-  set edge_mean [edge_means $registers]
-
-  # the clock gate or port behind most registers of each edge
-  set counts {}
-  dict for {register edge} $registers {
-    set clk [[sta::sta_to_db_inst $register] findITerm CLK]
-    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
-    dict incr counts [list $edge [clock_source [$clk getNet]]]
-  }
-  set majority {}
-  foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
-    lassign $key edge source
-    if {![dict exists $majority $edge]} { dict set majority $edge $source }
-  }
-
-  set moved 0
-  set worst 0.0
-  set added {}
-  set buffered {}
-  dict for {register edge} $registers {
-    set inst [sta::sta_to_db_inst $register]
-    set clk [$inst findITerm CLK]
-    if {$clk eq "NULL" || ![dict exists $own_arrival $clk]} continue
-    set own [dict get $own_arrival $clk]
-    set net [$clk getNet]
-    set source [clock_source $net]
-
-    # The west registers behind the field gate read 18 ps later against the
-    # ungated tree in this estimate than at sign-off (r10: +19 ps here, +37
-    # ps there), so a west register off that gate aims that far ahead of
-    # the mean.
-    set mean [dict get $edge_mean $edge]
-    if {$edge eq "west" && $source ne [dict get $majority west]} {
-      set mean [expr {$mean - 18.0}]
-    }
-    set off [expr {abs($own - $mean)}]
-    if {$off <= $limit} continue
-    set box [$inst getBBox]
-    set inst_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set inst_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    # candidates: nearby leaves of the same gate, then the upper nets of the
-    # register's own clock path
-    set candidates {}
-    dict for {leaf entry} $leaves {
-      lassign $entry leaf_source x y time
-      if {$leaf eq $net || $leaf_source ne $source} continue
-      if {abs($x - $inst_x) + abs($y - $inst_y) > $radius * $dbu} continue
-      lappend candidates [list $leaf $time]
-    }
-    set uppers {}
-    set upper $net
-    for {set level 0} {$level < 3} {incr level} {
-      set driver [net_driver $upper]
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set upper [[[$driver getInst] findITerm A] getNet]
-      set above [net_driver $upper]
-      if {$above eq "" || ![string match BUF* [[[$above getInst] getMaster] getName]]} break
-      set box [[$above getInst] getBBox]
-      if {abs(([$box xMin] + [$box xMax]) / 2 - $inst_x) + abs(([$box yMin] + [$box yMax]) / 2 - $inst_y) > 2 * $radius * $dbu} continue
-      lappend candidates [list $upper [late_arrival $above]]
-      lappend uppers [list $upper [late_arrival $above]]
-    }
-
-    set best ""
-    set best_off $off
-    foreach candidate $candidates {
-      lassign $candidate target time
-      if {[dict exists $added $target] && [dict get $added $target] >= 3} continue
-      if {abs($time - $mean) + 5.0 < $best_off} {
-        set best $target
-        set best_off [expr {abs($time - $mean)}]
-      }
-    }
-    set name [get_full_name $register]
-    if {$best eq ""} {
-      # A late register with no nearer net takes a buffer of its own on the
-      # upper net whose arrival lies about one buffer and its wire (50 ps at
-      # the slow corner) ahead of the mean.
-      set buffer_delay 50.0
-      set upper_best ""
-      foreach candidate $uppers {
-        lassign $candidate target time
-        if {$time >= $mean || $own <= $mean} continue
-        if {$upper_best eq "" || abs($time + $buffer_delay - $mean) < abs($upper_time + $buffer_delay - $mean)} {
-          set upper_best $target
-          set upper_time $time
-        }
-      }
-      if {$upper_best ne "" && abs($upper_time + $buffer_delay - $mean) + 5.0 < $off} {
-        dict lappend buffered $upper_best [list $clk $inst_x $inst_y]
-        utl::report [format "CTS: port register %s %+.1f ps off the %s mean, to a buffer on %s (%.1f ps)" \
-                       $name [expr {$own - $mean}] $edge [$upper_best getName] $upper_time]
-        incr moved
-        continue
-      }
-      utl::report [format "CTS: port register %s stays %+.1f ps off the %s mean" $name [expr {$own - $mean}] $edge]
-      set worst [expr {max($worst, $off)}]
-      continue
-    }
-    $clk disconnect
-    $clk connect $best
-    dict incr added $best
-    incr moved
-    utl::report [format "CTS: port register %s from %+.1f ps to about %.1f ps off the %s mean, on %s" \
-                   $name [expr {$own - $mean}] $best_off $edge [$best getName]]
-  }
-  set count 0
-  dict for {net group} $buffered {
-    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-    buffer_sinks $net [lmap entry $group {lindex $entry 0}] $x $y port_[incr count]
-  }
-  utl::report [format "CTS: %d port registers moved; %.1f ps the largest offset left unmoved" $moved $worst]
+  return [average [lmap pin [dict keys $pins] {get_property $pin arrival_max_rise}]]
 }
 
 proc report_port_registers {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
+  set clock_arrival [clock_mean $clock]
   set times {}
-  foreach pin [dict keys $pins] {
-    lappend times [get_property $pin arrival_max_rise]
+  set leaves {}
+  dict for {register edge} [port_registers] {
+    set clk [[sta::sta_to_db_inst $register] findITerm CLK]
+    dict lappend times $edge [late_arrival $clk]
+    dict set leaves $edge [[$clk getNet] getName] 1
   }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set registers [port_registers]
-  dict for {edge edge_mean} [edge_means $registers] {
-    set worst 0.0
-    set at ""
-    dict for {register side} $registers {
-      if {$side ne $edge} continue
-      set clk [[sta::sta_to_db_inst $register] findITerm CLK]
-      if {$clk eq "NULL"} continue
-      set off [expr {abs([late_arrival $clk] - $edge_mean)}]
-      if {$off > $worst} {
-        set worst $off
-        set at [get_full_name $register]
-      }
-    }
-    utl::report [format "CTS: %s port registers within %.1f ps of their mean %.1f ps (all registers %.1f ps), worst %s" \
-                   $edge $worst $edge_mean $mean $at]
+  foreach edge {west east} {
+    set values [dict get $times $edge]
+    set edge_arrival [average $values]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    utl::report [format "CTS: %-4s port registers %3d on %2d leaves, spread %5.1f ps, within %5.1f ps of their mean %.1f ps (%+.1f ps from the clock mean %.1f ps)" \
+                   $edge [llength $values] [dict size [dict get $leaves $edge]] [expr {$high - $low}] \
+                   [expr {max($high - $edge_arrival, $edge_arrival - $low)}] $edge_arrival \
+                   [expr {$edge_arrival - $clock_arrival}] $clock_arrival]
   }
 }
 
@@ -301,10 +151,11 @@ proc report_port_registers {clock} {
 # Leaf buffers by database edit
 #==============================================================================
 # insert_buffer stops on the parasitics that the tree stage has estimated
-# (EST-0104), so the far-sink and long-leaf buffers are made in the database.
-proc buffer_sinks {net sinks x y name} {
+# (EST-0104), so the far-sink, long-leaf and port buffers are made in the
+# database.
+proc buffer_sinks {net sinks x y name {cell BUFx12_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $block $master clkbuf_$name]
   $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
@@ -316,6 +167,7 @@ proc buffer_sinks {net sinks x y name} {
     $sink disconnect
     $sink connect $leaf
   }
+  return $buffer
 }
 
 #==============================================================================
@@ -472,17 +324,206 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 #==============================================================================
-# Port register offsets
+# Port-register leaves
 #==============================================================================
-# Each port register is held to the mean of its own edge. Offsets over 12 ps
-# are moved, to nets within 40 um (upper nets 80 um), at most three to a net.
-# Against the mean of the whole clock, 20 ps here left three west registers
-# 37 ps from the west mean at sign-off, over the 30 ps limit (r10).
-# A second pass takes the registers that the first one's moves pushed out.
+# Moving single port registers onto other tree leaves lengthened those leaves
+# and never brought an edge within 30 ps of its mean (A0, 33 ps east at
+# best). The port registers of each edge and clock source are instead taken
+# off the tree and given leaves of their own, grouped within 18 um, behind one
+# branch buffer, so that they differ only in leaf wire.
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+  return $nets
+}
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 report_port_registers clk_core
-balance_port_registers clk_core 12.0 40
-estimate_parasitics -placement
-balance_port_registers clk_core 12.0 40
+
+# port registers by edge and clock source
+set port_groups {}
+dict for {register edge} [port_registers] {
+  set clk [[sta::sta_to_db_inst $register] findITerm CLK]
+  dict lappend port_groups [list $edge [clock_source [$clk getNet]]] $clk
+}
+
+# leaves and branches
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {18 * $dbu}]
+set leaf_size 24
+set branches {}
+set old_leaves {}
+dict for {key clks} $port_groups {
+  lassign $key edge source
+  set sinks [lsort -integer -index 2 [lmap clk $clks {list $clk {*}[center [$clk getInst]]}]]
+  set groups {}
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] first first_x first_y
+    set near {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink clk x y
+      set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
+      if {$distance <= $reach} {
+        lappend near [list {*}$sink $distance]
+      } else {
+        lappend rest $sink
+      }
+    }
+    set near [lsort -integer -index 3 $near]
+    set group [lrange $near 0 [expr {$leaf_size - 1}]]
+    set sinks [lsort -integer -index 2 [concat $rest [lmap sink [lrange $near $leaf_size end] {lrange $sink 0 2}]]]
+    lappend groups [list [average [lmap sink $group {lindex $sink 1}]] \
+                         [average [lmap sink $group {lindex $sink 2}]] \
+                         [lmap sink $group {lindex $sink 0}]]
+  }
+
+  if {[$block findBTerm $source] ne "NULL"} {
+    set top [[$block findBTerm $source] getNet]
+  } else {
+    set top [[[$block findInst $source] findITerm GCLK] getNet]
+  }
+  set name port_${edge}_[dict size $branches]
+  set branch [buffer_sinks $top {} [average [lmap group $groups {lindex $group 0}]] \
+                [average [lmap group $groups {lindex $group 1}]] $name]
+  set branch_net [[$branch findITerm Y] getNet]
+  set leaves {}
+  foreach group $groups {
+    lassign $group x y group_clks
+    foreach clk $group_clks {
+      dict set old_leaves [[$clk getNet] getName] 1
+    }
+    lappend leaves [buffer_sinks $branch_net $group_clks $x $y ${name}_[expr {[llength $leaves] + 1}]]
+  }
+  dict set branches $branch [list $top $clks $leaves]
+  utl::report "CTS: $edge port registers of $source, [llength $clks] on [llength $leaves] leaves behind [$branch getName]"
+}
+
+# Tree buffers left without a load are removed, up to the first one that
+# still drives something.
+set removed 0
+set idle [dict keys $old_leaves]
+while {[llength $idle]} {
+  set net [$block findNet [lindex $idle 0]]
+  set idle [lrange $idle 1 end]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  lappend idle [$input getName]
+}
+utl::report "CTS: $removed idle tree buffers removed"
+global_connect
+
+# Leaf sizes
+# Leaves with few registers arrive early on a BUFx12. Each leaf is made one
+# size smaller while it arrives more than 2 ps ahead of the slowest leaf of
+# its branch, and one size larger if it then falls 3 ps behind. The slow
+# slew is held under 60 ps, which keeps the 60 ps limit at TT with margin.
+proc leaf_arrival {leaf} {
+  set times {}
+  set slews {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend times [late_arrival $iterm]
+    lappend slews [get_property [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK] slew_max]
+  }
+  return [list [average $times] [tcl::mathfunc::max {*}$slews]]
+}
+
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+           BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set aims {}
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  dict for {branch entry} $branches {
+    set arrivals {}
+    foreach leaf [lindex $entry 2] {
+      dict set arrivals $leaf [leaf_arrival $leaf]
+    }
+    if {![dict exists $aims $branch]} {
+      dict set aims $branch [tcl::mathfunc::max {*}[lmap {leaf arrival} $arrivals {lindex $arrival 0}]]
+    }
+    set aim [dict get $aims $branch]
+    dict for {leaf arrival} $arrivals {
+      lassign $arrival time slew
+      set size [lsearch $sizes [[$leaf getMaster] getName]]
+      if {$time < $aim - 2.0 && $slew < 60.0 && $size > 0} {
+        incr size -1
+      } elseif {($time > $aim + 3.0 || $slew > 60.0) && $size < [llength $sizes] - 1} {
+        incr size
+      } else {
+        continue
+      }
+      $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+      incr resized
+    }
+  }
+  if {!$resized} break
+}
+utl::report "CTS: port leaves sized in $round rounds"
+
+# Branch input
+# The branch joins the tree net of its own source, within 80 um, whose slow
+# arrival plus the branch's measured delay lands its registers nearest the
+# clock mean. The delay depends on the input slew, so it is measured again
+# after each try, and the best of four tries is kept.
+set span [expr {80 * $dbu}]
+set tried {}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set target [clock_mean clk_core]
+  dict for {branch entry} $branches {
+    lassign $entry top clks
+    set input [$branch findITerm A]
+    set offset [expr {[average [lmap clk $clks {late_arrival $clk}]] - $target}]
+    dict set tried $branch [$input getNet] $offset
+    set delay [expr {$offset + $target - [late_arrival $input]}]
+    lassign [center $branch] branch_x branch_y
+    set best ""
+    foreach net [buffer_tree $top] {
+      set driver [net_driver $net]
+      if {$driver eq "" || [dict exists $tried $branch $net]} continue
+      if {[string match clkbuf_port_* [[$driver getInst] getName]]} continue
+      lassign [center [$driver getInst]] x y
+      if {abs($x - $branch_x) + abs($y - $branch_y) > $span} continue
+      set error [expr {abs([late_arrival $driver] + $delay - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+    }
+  }
+}
+dict for {branch nets} $tried {
+  set best [lindex [lsort -real -index 1 [lmap {net offset} $nets {list $net [expr {abs($offset)}]}]] 0 0]
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect $best
+  utl::report [format "CTS: %s on %s, %+.1f ps from the clock mean" [$branch getName] [$best getName] [dict get $nets $best]]
+}
+
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 report_port_registers clk_core
 

@@ -11,9 +11,9 @@ displacement walk in cycles that no lookup uses. The block is one flat level,
 
 ![Routed layout](runs/fortore_hmm_routed.png)
 
-The picture shows the A0 block as the flow's finish stage routed it (runs
-r12 and r16 give the same database), before the repair stage. B0 differs
-from it by 292 cells, too few to see at this scale.
+The picture shows the A0 block as it is signed off: the database after the
+repair stage of run r16, with the supply straps hidden (`make picture`). B0
+differs from it by 292 cells, too few to see at this scale.
 
 **Status: release 1.0. A0 and B0 are each signed off by the `signoff`
 command (SIGNOFF PASS); one project check, the clock report's per-edge
@@ -141,7 +141,7 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `make b0-bench` | the A0 bench run that the B0 bench has no room for, on the patched RTL |
 | `make views` | hand-off views of A0 and B0 in `build/views` |
 | `make step-path` | the displacement step's slack at SS on the sign-off extraction (150 ps for A0, met for B0); part of the sign-off scripts |
-| `make picture` | scales the finish stage's routing view into `runs/fortore_hmm_routed.png` |
+| `make picture` | draws A0's signed-off database into `runs/fortore_hmm_routed.png` |
 
 ## Layout of the repository
 
