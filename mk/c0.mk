@@ -139,7 +139,13 @@ $(C0_STAMPS)/repair.done: $(C0_STAMPS)/finish.done $(C0_STAMPS)/repair.sha
 #==============================================================================
 # Checks and sign-off
 #==============================================================================
-.PHONY: check-floorplan-c0 c0-bench signoff-c0 signoff-c0-run signoff-c0-scripts views-c0
+.PHONY: check-floorplan-c0 c0-bench signoff-c0 signoff-c0-run signoff-c0-scripts views-c0 ci-c0
+
+# C0 in continuous integration: its flow through placement, its floorplan
+# targets and the early sign-off of its constraints and taps.
+ci-c0: check-floorplan-c0
+	signoff run signoff/fortore_hmm_c0.toml --early $(C0_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_early_c0
 
 check-floorplan-c0: $(C0_STAMPS)/place.done
 	CHECK_DB=$(C0_RESULTS)/3_place.odb \

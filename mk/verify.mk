@@ -29,8 +29,8 @@ mutants:
 #==============================================================================
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-flow ci-early
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-function ci-flow ci-early ci-c0
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function

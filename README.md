@@ -130,7 +130,7 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off, for A0 and for C0 |
 | `make bench` | the bench on the RTL |
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one flow stage each, in `build/flow` |
