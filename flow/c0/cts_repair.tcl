@@ -329,8 +329,8 @@ estimate_parasitics -placement
 # Moving single port registers onto other tree leaves lengthened those leaves
 # and never brought an edge within 30 ps of its mean (A0, 33 ps east at
 # best). The port registers of each edge and clock source are instead taken
-# off the tree and given leaves of their own, grouped within 18 um, behind one
-# branch buffer, so that they differ only in leaf wire.
+# off the tree and given leaves of their own, of equal size, behind a branch
+# of their own, so that they differ only in leaf wire.
 proc buffer_tree {net} {
   set nets [list $net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
@@ -350,6 +350,32 @@ proc center {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Items are {object x y}. The set is cut across its longer side, in
+# proportion to the groups on either side, so the groups differ by one item
+# at most.
+proc split_even {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -real -index [expr {$width > $height ? 1 : 2}] $items]
+  set lower [expr {$count / 2}]
+  set cut [expr {round([llength $items] * $lower / double($count))}]
+  return [concat [split_even [lrange $items 0 $cut-1] $lower] \
+                 [split_even [lrange $items $cut end] [expr {$count - $lower}]]]
+}
+
+proc centroid {items} {
+  return [list [average [lmap item $items {lindex $item 1}]] [average [lmap item $items {lindex $item 2}]]]
+}
+
+proc group_arrival {clks} {
+  return [average [lmap clk $clks {late_arrival $clk}]]
+}
+
 report_port_registers clk_core
 
 # port registers by edge and clock source
@@ -359,35 +385,23 @@ dict for {register edge} [port_registers] {
   dict lappend port_groups [list $edge [clock_source [$clk getNet]]] $clk
 }
 
-# leaves and branches
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {18 * $dbu}]
-set leaf_size 24
-set branches {}
-set old_leaves {}
+# Leaves and branches
+# Each group is cut into equal leaves of at most 24 registers. A group of
+# one leaf joins the tree with that leaf. Larger groups get a branch buffer,
+# and a further level of branch buffers where they have more than 12 leaves.
+# Branch buffers are BUFx16f. BUFx24 made the gated west branch 2 ps slower,
+# because the field gate's ICGx1 then slews more into the head.
+set leaf_size   24
+set branch_size 12
+set branch_cell BUFx16f_ASAP7_75t_L
+set branches    {}
+set old_leaves  {}
 dict for {key clks} $port_groups {
   lassign $key edge source
-  set sinks [lsort -integer -index 2 [lmap clk $clks {list $clk {*}[center [$clk getInst]]}]]
-  set groups {}
-  while {[llength $sinks]} {
-    lassign [lindex $sinks 0] first first_x first_y
-    set near {}
-    set rest {}
-    foreach sink $sinks {
-      lassign $sink clk x y
-      set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
-      if {$distance <= $reach} {
-        lappend near [list {*}$sink $distance]
-      } else {
-        lappend rest $sink
-      }
-    }
-    set near [lsort -integer -index 3 $near]
-    set group [lrange $near 0 [expr {$leaf_size - 1}]]
-    set sinks [lsort -integer -index 2 [concat $rest [lmap sink [lrange $near $leaf_size end] {lrange $sink 0 2}]]]
-    lappend groups [list [average [lmap sink $group {lindex $sink 1}]] \
-                         [average [lmap sink $group {lindex $sink 2}]] \
-                         [lmap sink $group {lindex $sink 0}]]
+  set sinks [lmap clk $clks {list $clk {*}[center [$clk getInst]]}]
+  set groups [split_even $sinks [expr {([llength $sinks] + $leaf_size - 1) / $leaf_size}]]
+  foreach clk $clks {
+    dict set old_leaves [[$clk getNet] getName] 1
   }
 
   if {[$block findBTerm $source] ne "NULL"} {
@@ -396,19 +410,36 @@ dict for {key clks} $port_groups {
     set top [[[$block findInst $source] findITerm GCLK] getNet]
   }
   set name port_${edge}_[dict size $branches]
-  set branch [buffer_sinks $top {} [average [lmap group $groups {lindex $group 0}]] \
-                [average [lmap group $groups {lindex $group 1}]] $name]
-  set branch_net [[$branch findITerm Y] getNet]
-  set leaves {}
-  foreach group $groups {
-    lassign $group x y group_clks
-    foreach clk $group_clks {
-      dict set old_leaves [[$clk getNet] getName] 1
-    }
-    lappend leaves [buffer_sinks $branch_net $group_clks $x $y ${name}_[expr {[llength $leaves] + 1}]]
+
+  if {[llength $groups] == 1} {
+    set head [buffer_sinks $top $clks {*}[centroid $sinks] $name]
+    dict set branches $head [list $edge $top $clks {}]
+    utl::report "CTS: $edge port registers of $source, [llength $clks] on one leaf [$head getName]"
+    continue
   }
-  dict set branches $branch [list $top $clks $leaves]
-  utl::report "CTS: $edge port registers of $source, [llength $clks] on [llength $leaves] leaves behind [$branch getName]"
+
+  set spots [lmap group $groups {list $group {*}[centroid $group]}]
+  set parts [split_even $spots [expr {([llength $spots] + $branch_size - 1) / $branch_size}]]
+  set head [buffer_sinks $top {} {*}[centroid [lmap part $parts {list {} {*}[centroid $part]}]] $name $branch_cell]
+  set leaves {}
+  set part_number 0
+  foreach part $parts {
+    set driver $head
+    if {[llength $parts] > 1} {
+      set driver [buffer_sinks [[$head findITerm Y] getNet] {} {*}[centroid $part] ${name}_branch_[incr part_number] $branch_cell]
+    }
+    foreach spot $part {
+      lassign $spot group x y
+      lappend leaves [buffer_sinks [[$driver findITerm Y] getNet] [lmap sink $group {lindex $sink 0}] \
+                        $x $y ${name}_[expr {[llength $leaves] + 1}]]
+    }
+  }
+  dict set branches $head [list $edge $top $clks $leaves]
+  utl::report [format "CTS: %s port registers of %s, %d on %d leaves of %d to %d, %d branch buffers behind %s" \
+                 $edge $source [llength $clks] [llength $leaves] \
+                 [tcl::mathfunc::min {*}[lmap group $groups {llength $group}]] \
+                 [tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] \
+                 [expr {[llength $parts] > 1 ? [llength $parts] + 1 : 1}] [$head getName]]
 }
 
 # Tree buffers left without a load are removed, up to the first one that
@@ -430,96 +461,164 @@ while {[llength $idle]} {
 utl::report "CTS: $removed idle tree buffers removed"
 global_connect
 
-# Leaf sizes
-# Leaves with few registers arrive early on a BUFx12. Each leaf is made one
-# size smaller while it arrives more than 2 ps ahead of the slowest leaf of
-# its branch, and one size larger if it then falls 3 ps behind. The slow
-# slew is held under 60 ps, which keeps the 60 ps limit at TT with margin.
-proc leaf_arrival {leaf} {
-  set times {}
-  set slews {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend times [late_arrival $iterm]
-    lappend slews [get_property [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK] slew_max]
+# Until a branch joins the tree at its chosen net it is parked at the nearest
+# pin of its own tree. Left on the clock port net, the east branch added
+# 150 um of wire there and delayed the whole tree by 75 ps.
+dict for {head entry} $branches {
+  set top [lindex $entry 1]
+  lassign [center $head] head_x head_y
+  set best $top
+  set best_distance 1e18
+  foreach net [buffer_tree $top] {
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match clkbuf_port_* [[$driver getInst] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getInst] eq $head} continue
+      lassign [center [$iterm getInst]] x y
+      set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
   }
-  return [list [average $times] [tcl::mathfunc::max {*}$slews]]
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $best
 }
 
-set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-           BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set aims {}
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  set resized 0
-  dict for {branch entry} $branches {
-    set arrivals {}
-    foreach leaf [lindex $entry 2] {
-      dict set arrivals $leaf [leaf_arrival $leaf]
-    }
-    if {![dict exists $aims $branch]} {
-      dict set aims $branch [tcl::mathfunc::max {*}[lmap {leaf arrival} $arrivals {lindex $arrival 0}]]
-    }
-    set aim [dict get $aims $branch]
-    dict for {leaf arrival} $arrivals {
-      lassign $arrival time slew
-      set size [lsearch $sizes [[$leaf getMaster] getName]]
-      if {$time < $aim - 2.0 && $slew < 60.0 && $size > 0} {
-        incr size -1
-      } elseif {($time > $aim + 3.0 || $slew > 60.0) && $size < [llength $sizes] - 1} {
-        incr size
-      } else {
-        continue
+# Leaf sizes
+# Each leaf is sized once from its load, at 1.5 fF per unit of drive,
+# and a leaf more than 2 ps off the median of its group then steps one size
+# toward it. A step that leaves the leaf further off is taken back.
+set sizes {BUFx2_ASAP7_75t_L 2 BUFx3_ASAP7_75t_L 3 BUFx4_ASAP7_75t_L 4 BUFx5_ASAP7_75t_L 5
+           BUFx6f_ASAP7_75t_L 6 BUFx8_ASAP7_75t_L 8 BUFx10_ASAP7_75t_L 10 BUFx12_ASAP7_75t_L 12}
+set load_per_drive 1.5
+estimate_parasitics -placement
+set scene [sta::cmd_scene]
+set loads {}
+dict for {head entry} $branches {
+  foreach leaf [lindex $entry 3] {
+    set load [expr {[[get_nets [[[$leaf findITerm Y] getNet] getName]] capacitance $scene max] * 1e15}]
+    lappend loads $load
+    set cell BUFx12_ASAP7_75t_L
+    foreach {size drive} $sizes {
+      if {$drive * $load_per_drive >= $load} {
+        set cell $size
+        break
       }
-      $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
-      incr resized
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
+if {[llength $loads]} {
+  utl::report [format "CTS: port leaves sized from loads of %.1f to %.1f fF" \
+                 [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+}
+
+proc leaf_offsets {leaves} {
+  set arrivals {}
+  foreach leaf $leaves {
+    set sinks [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    lappend arrivals [group_arrival $sinks]
+  }
+  set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  return [lmap arrival $arrivals {expr {$arrival - $median}}]
+}
+
+set cells [dict keys $sizes]
+set stepped 0
+estimate_parasitics -placement
+dict for {head entry} $branches {
+  set leaves [lindex $entry 3]
+  if {![llength $leaves]} continue
+  set before [leaf_offsets $leaves]
+  set moves {}
+  foreach leaf $leaves offset $before {
+    set size [lsearch $cells [[$leaf getMaster] getName]]
+    if {$offset < -2.0 && $size > 0} {
+      incr size -1
+    } elseif {$offset > 2.0 && $size < [llength $cells] - 1} {
+      incr size
+    } else {
+      continue
+    }
+    dict set moves $leaf [list [[$leaf getMaster] getName] $offset]
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $cells $size]]
+  }
+  if {![llength $moves]} continue
+  estimate_parasitics -placement
+  foreach leaf $leaves offset [leaf_offsets $leaves] {
+    if {![dict exists $moves $leaf]} continue
+    lassign [dict get $moves $leaf] cell old
+    if {abs($offset) >= abs($old)} {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
+    } else {
+      incr stepped
     }
   }
-  if {!$resized} break
 }
-utl::report "CTS: port leaves sized in $round rounds"
+utl::report "CTS: $stepped port leaves stepped toward the median of their group"
 
 # Branch input
-# The branch joins the tree net of its own source, within 80 um, whose slow
-# arrival plus the branch's measured delay lands its registers nearest the
-# clock mean. The delay depends on the input slew, so it is measured again
-# after each try, and the best of four tries is kept.
-set span [expr {80 * $dbu}]
-set tried {}
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set target [clock_mean clk_core]
-  dict for {branch entry} $branches {
-    lassign $entry top clks
-    set input [$branch findITerm A]
-    set offset [expr {[average [lmap clk $clks {late_arrival $clk}]] - $target}]
-    dict set tried $branch [$input getNet] $offset
-    set delay [expr {$offset + $target - [late_arrival $input]}]
-    lassign [center $branch] branch_x branch_y
+# A group joins its own clock source's tree at the pin, within 60 um, whose
+# slow arrival plus the group's measured delay lands nearest the target. The
+# delay depends on the input slew, so it is measured again after each try,
+# and the best of four tries is kept. The largest group of an edge aims at
+# the clock mean, and the others of that edge at what it reaches.
+proc join_tree {head top clks target} {
+  set span [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set input [$head findITerm A]
+  lassign [center $head] head_x head_y
+  set tried {}
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrival [group_arrival $clks]
+    dict set tried [$input getNet] [expr {$arrival - $target}]
+    set delay [expr {$arrival - [late_arrival $input]}]
     set best ""
     foreach net [buffer_tree $top] {
       set driver [net_driver $net]
-      if {$driver eq "" || [dict exists $tried $branch $net]} continue
-      if {[string match clkbuf_port_* [[$driver getInst] getName]]} continue
-      lassign [center [$driver getInst]] x y
-      if {abs($x - $branch_x) + abs($y - $branch_y) > $span} continue
-      set error [expr {abs([late_arrival $driver] + $delay - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
+      if {[dict exists $tried $net]} continue
+      if {$driver ne "" && [string match clkbuf_port_* [[$driver getInst] getName]]} continue
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $input} continue
+        lassign [center [$iterm getInst]] x y
+        if {abs($x - $head_x) + abs($y - $head_y) > $span} continue
+        set error [expr {abs([late_arrival $iterm] + $delay - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+        }
       }
     }
-    if {$best ne ""} {
-      $input disconnect
-      $input connect $best
-    }
+    if {$best eq ""} break
+    $input disconnect
+    $input connect $best
   }
+  set best [lindex [lsort -real -index 1 [lmap {net offset} $tried {list $net [expr {abs($offset)}]}]] 0 0]
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  return [list $best [group_arrival $clks]]
 }
-dict for {branch nets} $tried {
-  set best [lindex [lsort -real -index 1 [lmap {net offset} $nets {list $net [expr {abs($offset)}]}]] 0 0]
-  [$branch findITerm A] disconnect
-  [$branch findITerm A] connect $best
-  utl::report [format "CTS: %s on %s, %+.1f ps from the clock mean" [$branch getName] [$best getName] [dict get $nets $best]]
+
+# largest group of each edge first
+set order [lsort -integer -decreasing -index 1 [lmap {head entry} $branches {list $head [llength [lindex $entry 2]]}]]
+set clock_arrival [clock_mean clk_core]
+set edge_targets {}
+foreach item $order {
+  set head [lindex $item 0]
+  lassign [dict get $branches $head] edge top clks
+  set target [expr {[dict exists $edge_targets $edge] ? [dict get $edge_targets $edge] : $clock_arrival}]
+  lassign [join_tree $head $top $clks $target] net arrival
+  if {![dict exists $edge_targets $edge]} {
+    dict set edge_targets $edge $arrival
+  }
+  utl::report [format "CTS: %s on %s, %+.1f ps from the clock mean, %+.1f ps from its target" \
+                 [$head getName] [$net getName] [expr {$arrival - $clock_arrival}] [expr {$arrival - $target}]]
 }
 
 detailed_placement
