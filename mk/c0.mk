@@ -28,7 +28,7 @@ c0_floorplan_inputs = flow/c0/floorplan.tcl flow/scan_swap.tcl flow/c0/macro_pla
 c0_place_inputs     = flow/c0/port_registers.tcl flow/c0/pins.tcl flow/c0/pin_order.tsv flow/scan_stitch.tcl \
                       flow/place_repair.tcl
 c0_cts_inputs       = flow/cts_setup.tcl flow/c0/cts_repair.tcl
-c0_route_inputs     = flow/route_layers.tcl flow/route_slew.tcl
+c0_route_inputs     = flow/c0/route_layers.tcl flow/route_slew.tcl
 c0_finish_inputs    =
 
 .PHONY: c0-src c0-synth c0-floorplan c0-place c0-cts c0-route c0-finish
@@ -110,7 +110,7 @@ C0_REPAIR_HOME    := $(C0_HOME)/repair
 C0_REPAIR_INPUT   := $(C0_REPAIR_HOME)/6_final.odb
 C0_REPAIR_SPEF    := $(C0_HOME)/repair_input/parasitics
 C0_REPAIR_RESULTS := $(C0_REPAIR_HOME)/results/asap7/fortore_hmm/base
-c0_repair_inputs   = flow/c0/route_repair.tcl flow/route_layers.tcl
+c0_repair_inputs   = flow/c0/route_repair.tcl flow/c0/route_layers.tcl
 
 C0_REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(C0_CONFIG) \

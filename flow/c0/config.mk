@@ -116,8 +116,9 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 # Slew and load are repaired 20% inside their limits: with no margin the
 # routed block missed the slew limit on 79 pins (run r08). Hold is repaired
-# 10 ps past zero here and 15 ps at global route (route_layers.tcl); 20 ps
-# after the tree called for more than 7,000 buffers and stopped (RSZ-0060).
+# 10 ps past zero after the tree and 15 ps in the repair stage
+# (route_layers.tcl); 20 ps after the tree called for more than 7,000
+# buffers and stopped in A0 (RSZ-0060).
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
@@ -143,5 +144,5 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 #==============================================================================
 # Routing
 #==============================================================================
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(C0_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_slew.tcl

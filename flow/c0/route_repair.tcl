@@ -77,7 +77,7 @@ foreach net [signal_nets $block] {
 # none moves here.
 remove_fillers
 
-source [file join [file dirname [info script]] .. route_layers.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
