@@ -78,7 +78,27 @@ used 32.2% with no overflow. A0's route stage ran at 28.4% (run r06), so
 the smaller die carries about 40% more wire per unit of routing resource,
 as the floorplan's cell and band figures predicted.
 
-@BAND@
+The plan's track estimate (specification, section 10.6) set 636 nets
+across the band at the engine against 869 derated tracks on M4 and M6 in
+the band and 656 on M6 over the two bank rows. The global routes of this
+run were counted on a vertical cut at x = 106.5 um, the engine's column:
+every net with a horizontal guide of at least 3 um across the cut.
+
+================================= ========= ========== ===========
+Layer                             Estimate  In band    Over rows
+================================= ========= ========== ===========
+M2                                --        84         32
+M4                                --        271        37
+M6                                --        251        429
+All horizontal layers             636       606        498
+================================= ========= ========== ===========
+
+The band itself carries about what the estimate gave (606 nets, 60% of
+its M4 and M6 tracks at the derating), and global routing put another 429
+nets on M6 over the bank rows, 65% of the tracks there. The nets across
+the engine's column are therefore about 1.7 times the estimate, which
+counted each bus once and left out the local wiring of the band's cells,
+and the router took the difference above the banks as planned.
 
 The route stage's hold repair at global-route parasitics found 2,580
 endpoints short of its 15 ps margin (worst -44.3 ps, on scan inputs of the

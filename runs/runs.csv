@@ -18,3 +18,6 @@ r13,repair + signoff,func+shift,30743,42717,6431,128.2,0,7.3,0,0 beyond stock; r
 r14,b0 eco + signoff,func+shift,,,,-25.0,-79.9,,0,router 0,r14_b0_eco.rst
 r15,b0 eco + signoff (on route-stage A0),func+shift,30395,,6432,57.3,0,2.0,0,router 0,r15_b0_fixed_eco.rst
 r16,release: clean-checkout make signoff (A0 repaired; B0 ECO),func+shift,30743 / 30395,42717 / 42985,6431 / 6462,128.2 / 58.1,0,7.3 / 7.6,0,0 beyond stock; router 0,r16_release.rst
+r17,c0 place,func,30411,33703,5459,350.3,0,,0 (32.2% usage before the tree),not run,r17_c0_first_placement.rst
+r17,c0 cts,flow,30411,,5672,112.6,0,6.9,,not run,r17_c0_first_placement.rst
+r17,c0 global route (stopped in hold repair),flow,30411,,,,,-42.7 (repair unfinished),0 (40.4% usage),not run,r17_c0_first_placement.rst
