@@ -7,6 +7,7 @@
 #   MAP_IMAGE   picture to write (.png)
 #   MAP_REPORT  global-route congestion report to write
 #   MAP_GUIDES  route guides to write, for the band's crossing count
+#   MAP_LAYERS  the flow's layer budgets (flow/route_layers.tcl)
 # and QT_QPA_PLATFORM=offscreen where no display exists.
 
 read_db $::env(MAP_DB)
@@ -14,14 +15,9 @@ read_db $::env(MAP_DB)
 #==============================================================================
 # Global route at the flow's layer budgets
 #==============================================================================
-# The same layers and derating as the route stage (route_layers.tcl).
+# The same layers and derating as the route stage.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.35
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
-set_global_routing_layer_adjustment M7 0.10
+source [expr {[info exists ::env(MAP_LAYERS)] ? $::env(MAP_LAYERS) : "flow/route_layers.tcl"}]
 global_route -congestion_report_file $::env(MAP_REPORT) -allow_congestion -verbose
 write_guides $::env(MAP_GUIDES)
 
