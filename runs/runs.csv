@@ -21,3 +21,7 @@ r16,release: clean-checkout make signoff (A0 repaired; B0 ECO),func+shift,30743 
 r17,c0 place,func,30411,33703,5459,350.3,0,,0 (32.2% usage before the tree),not run,r17_c0_first_placement.rst
 r17,c0 cts,flow,30411,,5672,112.6,0,6.9,,not run,r17_c0_first_placement.rst
 r17,c0 global route (stopped in hold repair),flow,30411,,,,,-42.7 (repair unfinished),0 (40.4% usage),not run,r17_c0_first_placement.rst
+r18,c0 cts,flow,30411,,,112.8,0,6.9,,not run,r18_c0_route.rst
+r18,c0 global route (A0 layer derating),flow,30411,,,,,,159 (M6 136; M7 23),not run,r18_c0_route.rst
+r18,c0 route + finish,flow,30411,42052,6269,51.5,0,-43.6,0 (35.7% usage),router 0,r18_c0_route.rst
+r19,a0 repair trace (changed nets only; scratch copy of r16),flow,,,,,,,,DRT-1231 in iteration 2,r19_repair_access_trace.rst

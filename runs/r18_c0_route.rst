@@ -1,0 +1,124 @@
+================================================================================
+r18_c0_route  C0 with planned port-register leaves, routed
+================================================================================
+
+Run
+===
+
+The run took C0 from r17's placement (same settings, rebuilt to the same
+figures) through the clock tree with the reworked port-register leaves,
+global routing and detailed routing, on 8 threads, in a work area of its
+own (``make c0-route C0_HOME=...``).
+
+Port-register leaves
+====================
+
+The tree step now splits each edge's port registers into even leaves of at
+most 24, gives the 532 gated west registers a two-level branch, joins the
+largest group of each edge where its registers land nearest the clock
+mean, and aims the edge's other groups at that group's arrival. The three
+ungated west registers have one leaf of their own, joined straight to the
+tree. At SS on placement parasitics, before timing repair:
+
+.. code-block:: text
+
+   CTS: west port registers of u_input.u_field_gate.u_icg, 532 on 23 leaves of 23 to 24, 2 branch buffers behind clkbuf_port_west_0
+   CTS: west port registers of clk_core, 3 on one leaf clkbuf_port_west_1
+   CTS: east port registers of clk_core, 90 on 4 leaves of 22 to 23, 1 branch buffers behind clkbuf_port_east_2
+   CTS: west port registers 535 on 24 leaves, spread  15.1 ps, within   7.9 ps of their mean 468.2 ps (+26.8 ps from the clock mean 441.4 ps)
+   CTS: east port registers  90 on  4 leaves, spread   2.3 ps, within   1.3 ps of their mean 457.2 ps (+15.8 ps from the clock mean 441.4 ps)
+
+The table below compares the two forms of the step on the same placement.
+
+=================================== ================== ==================
+Port registers, SS, placement RC    r17                r18
+=================================== ================== ==================
+West spread, max from edge mean     64.0 ps, 57.0 ps   15.1 ps, 7.9 ps
+East spread, max from edge mean     2.0 ps, 1.2 ps     2.3 ps, 1.3 ps
+West mean from clock mean           +29.0 ps           +26.8 ps
+East mean from clock mean           +24.6 ps           +15.8 ps
+Hold buffers after the tree         6,722              6,779
+Worst setup, hold after the tree    +112.6, +6.9 ps    +112.8, +6.9 ps
+=================================== ================== ==================
+
+The gated west group can join only at the field gate's output once its old
+leaves are gone, and the gate with head, branch and leaf lands it 26.8 ps
+after the clock mean, well within the 62.5 ps of the clock limit.
+
+Global route
+============
+
+With A0's layer derating the new tree overflowed M6 and M7 at a few gcells
+where the stash slots' gated clock roots cross near the channel mouths:
+
+.. code-block:: text
+
+   M6              493420        201213           40.78%             7 /  0 / 136
+   M7              550744         78730           14.30%             1 /  2 / 23
+   Total          2536336       1075643           42.41%             8 /  2 / 159
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+M6 and M7 ran at 41% and 14% on average, so C0's own ``route_layers.tcl``
+keeps back 10% of M6 and 5% of M7 instead of 20% and 10%. The route then
+closed in its first pass, with less wire:
+
+.. code-block:: text
+
+   M2              264024        128683           48.74%             0 /  0 /  0
+   M3              401433        195861           48.79%             0 /  0 /  0
+   M4              324995        162889           50.12%             0 /  0 /  0
+   M5              501720        173499           34.58%             0 /  0 /  0
+   M6              565840        226259           39.99%             0 /  0 /  0
+   M7              550956         43661            7.92%             0 /  0 /  0
+   Total          2608968        930852           35.68%             0 /  0 /  0
+
+The route stage repairs setup and slew only; hold is repaired once, in the
+repair stage, on the sign-off extraction (r17 spent over 40 minutes on it
+at global-route parasitics). Across the engine's column the band carried
+640 nets on M2, M4 and M6 and another 516 ran on M6 over the bank rows
+(r17: 606 and 498). The congestion map of this global route is
+``runs/fortore_hmm_c0_congestion.png``.
+
+Detailed route and finish
+=========================
+
+Detailed routing converged in 1 h 19 min on 8 threads (peak 18.8 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15095.
+   [INFO DRT-0199]   Number of violations = 2650.
+   [INFO DRT-0199]   Number of violations = 2138.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first two passes left more markers than A0's route of r06 (13,357,
+1,861, 1,075), as the denser band predicts, and the third pass cleared
+them. The finish stage's own extraction then gave the figures below (flow
+constraints, setup at SS, hold at FF).
+
+===================================== ===============
+Figure                                r18 finish
+===================================== ===============
+Standard cells                        42,052
+Standard-cell area                    6,268.7 um2
+Utilization, cells and banks          65.7%
+Worst setup slack, register paths     +96.1 ps (stash refill select to key bank b2)
+Worst setup slack, all paths          +51.5 ps (scan_en, flow-only bound)
+Worst hold slack                      -43.6 ps (stash to result bank b1, FF)
+Hold endpoints short of zero          486 (TNS -5,070 ps)
+Router violations                     0
+===================================== ===============
+
+The hold misses are expected here, since the route stage no longer repairs
+hold. The repair stage repairs them on the sign-off extraction and routes
+the block again.
+
+Not checked
+===========
+
+The sign-off command and the project's scripts were not run on this
+database; they run on the repaired one.
