@@ -701,7 +701,9 @@ wire. A branch drives at most about 12 leaf buffers, through a further
 level where an edge needs more. It joins the tree at the net from which the
 predicted register arrival (join net, gate, branch and leaf) lies nearest
 the clock's mean, and the branches of one edge's gates are balanced by
-their load. Each register is then neither moved between leaves nor
+their load. Long leaves are split as in section 10.4, from a half-perimeter
+of 30 um instead of 40 um, because C0's stash spreads into the west flank
+and a stash leaf of 34 um reached 63 ps at TT. Each register is then neither moved between leaves nor
 lengthens another leaf, which is what held A0 at 33 ps against the 30 ps
 limit.
 

@@ -264,9 +264,10 @@ reattach_far_sinks 30
 # Long leaves
 #==============================================================================
 # A leaf net that spans more than 40 um (half perimeter) slewed at 65 to
-# 100 ps at TT even at its nearest registers (r09). Its sinks are grouped
+# 100 ps at TT even at its nearest registers (A0, r09). Its sinks are grouped
 # within 18 um of the group's first and each group gets a buffer of its own beside
-# it, so every sink of the leaf keeps the same number of buffers.
+# it, so every sink of the leaf keeps the same number of buffers. In C0 a
+# stash leaf of 34 um reached 63 ps at TT (r18), so C0 splits from 30 um.
 proc split_long_leaves {span reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -312,7 +313,7 @@ proc split_long_leaves {span reach} {
   utl::report "CTS: [dict size $long] leaves over $span um split into $added groups"
 }
 
-split_long_leaves 40 18
+split_long_leaves 30 18
 global_connect
 
 #==============================================================================
