@@ -110,7 +110,7 @@ C0_REPAIR_HOME    := $(C0_HOME)/repair
 C0_REPAIR_INPUT   := $(C0_REPAIR_HOME)/6_final.odb
 C0_REPAIR_SPEF    := $(C0_HOME)/repair_input/parasitics
 C0_REPAIR_RESULTS := $(C0_REPAIR_HOME)/results/asap7/fortore_hmm/base
-c0_repair_inputs   = flow/c0/route_repair.tcl flow/c0/route_layers.tcl
+c0_repair_inputs   = flow/c0/route_repair.tcl flow/c0/clock_leaves.tcl flow/c0/route_layers.tcl
 
 C0_REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(C0_CONFIG) \
@@ -129,8 +129,12 @@ $(C0_STAMPS)/repair.done: $(C0_STAMPS)/finish.done $(C0_STAMPS)/repair.sha
 	signoff run signoff/fortore_hmm_c0.toml --only parasitics -j $(NUM_CORES) \
 	  -D results=$(C0_RESULTS) --out $(dir $(C0_REPAIR_SPEF))
 	cp $(C0_RESULTS)/6_final.odb $(C0_REPAIR_INPUT)
+	LEAVES_DB=$(C0_REPAIR_INPUT) LEAVES_SPEF=$(C0_REPAIR_SPEF)/TT.spef LEAVES_SLEW_LIMIT=60 \
+	LEAVES_OUTPUT=$(C0_REPAIR_HOME)/clock_leaves.txt $(C0_REPAIR_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/c0/clock_leaves.tcl RUN_LOG_NAME_STEM=6_clock_leaves
 	REPAIR_INPUT=$(C0_REPAIR_INPUT) REPAIR_SPEF_SLOW=$(C0_REPAIR_SPEF)/SS.spef \
-	REPAIR_SPEF_FAST=$(C0_REPAIR_SPEF)/FF.spef $(C0_REPAIR_ORFS) run \
+	REPAIR_SPEF_FAST=$(C0_REPAIR_SPEF)/FF.spef REPAIR_CLOCK_LEAVES=$(C0_REPAIR_HOME)/clock_leaves.txt \
+	$(C0_REPAIR_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/c0/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
 	$(C0_REPAIR_ORFS) do-gds
 	cp $(C0_RESULTS)/1_2_yosys.v $(C0_RESULTS)/scan_chains.tsv $(C0_REPAIR_RESULTS)/

@@ -82,6 +82,66 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+#==============================================================================
+# Clock leaves over the TT slew limit
+#==============================================================================
+# The farther half of the sinks of each listed leaf (by distance from its
+# buffer) moves to a new buffer of the same cell beside them, fed from the
+# old buffer's input net, so they keep the same number of buffers. The split
+# leaves are routed again with every other net below.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set split 0
+set listing [open $::env(REPAIR_CLOCK_LEAVES)]
+foreach name [split [string trim [read $listing]] "\n"] {
+  set net [$block findNet $name]
+  if {$name eq "" || $net eq "NULL"} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set buffer [$driver getInst]
+  set box [$buffer getBBox]
+  set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks [list $iterm $x $y [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+  }
+  if {[llength $sinks] < 2} continue
+  set far [lrange [lsort -integer -index 3 $sinks] [expr {[llength $sinks] / 2}] end]
+
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+  set master [$buffer getMaster]
+  set new [odb::dbInst_create $block $master clkbuf_repair_$split]
+  $new setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+  $new setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_repair_$split]
+  $leaf setSigType CLOCK
+  [$new findITerm A] connect [[$buffer findITerm A] getNet]
+  [$new findITerm Y] connect $leaf
+  foreach entry $far {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $leaf
+  }
+  utl::report "Repair: clock leaf $name gives [llength $far] of its sinks to [$new getName]"
+  incr split
+}
+close $listing
+global_connect
+utl::report "Repair: $split clock leaves split"
+
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
