@@ -268,3 +268,59 @@ B0 evicts as A0 does. Software sets it between commands, since a write while
 a command is pending is refused. The setting changes only which way a walk
 evicts: lookups, results, latency and the timing at the ports stay the same
 (interface document, section 2.4).
+
+10 C0 derivative
+================
+
+C0 has B0's function and ports in a smaller die, implemented again from
+synthesis (specification, section 10.6). Its behaviour at every port is
+B0's, so section 9 and the interface document apply to it unchanged. It is
+built by ``make c0`` into ``build/c0`` and its views by ``make views-c0``
+into ``build/views/c0``, with the same files as section 2.
+
+10.1 Outline and pins
+---------------------
+
+The die is 194.832 x 121.770 um (23,724.7 um2), against A0's 211.68 x
+132.30 um, with the core 2.16 um inside it on every side. Every port keeps
+its edge, layer and pin size, and every edge keeps A0's port order, so the
+decoder, the steering block and the ring abut C0 in the same order as A0.
+The table below gives where the ports lie.
+
+======= ====== ================================================ ==========================
+Edge    Layer  Position                                         Against A0
+======= ====== ================================================ ==========================
+west    M4     y = 3.756 to 110.412 um                          same coordinates
+east    M4     y = 74.892 to 108.972 um                         same coordinates
+north   M5     x = 169.500 to 179.772 um                        same order and spacing,
+                                                                12.048 um further west
+south   M5     x = 5.004 to 31.116 um                           same coordinates
+======= ====== ================================================ ==========================
+
+The north ports move with the bank row, which ends 12 um further from the
+die's east edge than in A0, because the ring's ports stand east of the row.
+The coordinates of every port are in C0's LEF view and, for A0, in the
+table ``flow/c0/pin_order.tsv`` that C0's pin step reads.
+
+10.2 Power
+----------
+
+C0's grid is A0's (section 7): the same M9 straps, width and pitch, the same
+M8 straps over the bank rows and the same stacks, in a smaller die, so its
+abstract holds fewer straps. With the M9 straps held at the supply, C0's own drop at the workload
+is 2.15% (15.1 mV) on VDD and 1.89% (13.2 mV) on VSS (run r18, finish
+database, estimate), within 0.01 points of A0's, since each bank is fed
+through the same stacks. The top's allocation is therefore A0's: it must
+hold C0's M9 straps within 5.9 mV of VDD and 7.8 mV of VSS while the block
+draws about 83 mA at 0.7 V (57.9 mW at TT, estimate).
+
+10.3 Where C0's views differ from B0's
+--------------------------------------
+
+C0's views follow section 2, from C0's own database and extraction. Its
+LEF has the smaller outline and the moved ring pins, its Liberty models
+carry C0's own clock insertion delays and port arcs, and its netlist and
+SPEF are those of its own synthesis and layout, so no instance or net name
+of B0 can be assumed in C0. The SDC files are built from the same mode
+constraints. The clocks, port budgets, resets, scan chains (20 chains, at
+most 324 flops each) and register behaviour are B0's.

@@ -142,8 +142,47 @@ the goals (die 23,725 um2). Setup met at +96.0 ps, the drop was 2.15% on
 VDD and 1.89% on VSS (estimate), and the port registers lay within 54.2 ps
 of the clock's mean at SS (limit 62.5).
 
+The project's scripts on the same database and extraction
+(``make -k signoff-scripts`` with C0's step limit of 0) all passed:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS  0 mismatches, 20 chains, 6100 flops, 972 shift cycles, 4971010 flop checks
+   RESET_XCHECK PASS  0 unknown outputs after reset (rtl 0 in 1340 cycles, netlist 0 in 1340 cycles)
+   VT_MIX PASS  SLVT 5.0% of 39813 cells (limit 35%)
+   CLOCK_REPORT PASS  port registers within 12.4 ps of their mean (limit 30), TT clock-pin slew 66.5 ps (limit 60)
+   MACRO_STRAPS PASS  16 banks, fewest M9 straps of one supply over a bank 1 (needed 1), 0 short
+   STEP_PATH PASS  worst step path slack 250.5 ps at SS, limit 0.0 ps
+
+The clock report reports the TT clock-pin slew without judging it, since
+the ``signoff`` command's clocks check judges it. The port registers of the
+west edge lie within 12.4 ps of their mean and those of the east edge within
+1.6 ps, against A0's 33.0 ps, and the displacement step keeps 250.5 ps at SS
+against B0's 58.1 ps, with the address crossing 99 um of bank row instead
+of 115 um.
+
 The nine clock pins over the TT slew limit are half of one stash slot's
 leaf, ``clknet_3_2_0_u_core.u_stash.slot[10].entry_clk``: 18 registers
 spread 26.5 um west of their leaf buffer in the west flank, where the
 stash spilled. Its half-perimeter of 34 um lies under the 40 um at which
 the tree step splits a leaf, so the step left it whole.
+
+Repair stage
+============
+
+The repair stage (``flow/c0/route_repair.tcl``) read the sign-off SS and FF
+extraction of this database, found 1,932 hold endpoints short of its 15 ps
+margin (worst -42.1 ps) and inserted 3,069 hold buffers, then destroyed
+every signal wire and routed the block again. That route was killed by the
+kernel's memory guard in its second pass, when a second repair run started
+beside it and the two routers held about 20 GB each:
+
+.. code-block:: text
+
+   Out of memory: Killed process 3350 (openroad.bin) total-vm:20929928kB, anon-rss:20006480kB
+
+The second run is the stage as it now stands, which also splits the clock
+leaves listed by ``flow/c0/clock_leaves.tcl`` (3 leaves, worst clock pin
+66.4 ps at TT on the sign-off extraction) before the repair; it inserted
+2,856 hold buffers and routes the block on 8 threads alone. Only one
+detailed route of C0 runs at a time from here on.

@@ -17,7 +17,9 @@ differs from it by 292 cells, too few to see at this scale.
 
 **Status: release 1.0. A0 and B0 are each signed off by the `signoff`
 command (SIGNOFF PASS); one project check, the clock report's per-edge
-port-register limit, stays open on both after three attempts.**
+port-register limit, stays open on both after three attempts. C0, B0's
+function in a die of 85% of the area, is implemented and routed but not
+signed off (section C0 below).**
 
 Release 1.0 is run r16 (`runs/r16_release.rst`): `make signoff` from a clean
 checkout, with an empty build folder, on a freshly set-up machine. The clone
@@ -45,37 +47,40 @@ The RTL, model and bench figures come from commit `21df36d` (stash depth
 run r16 (`runs/r16_release.rst`); the views' figures from `make views` on
 its databases. Earlier runs are listed in `runs/runs.csv`. Figures through
 the SRAM macros rest on their typical-only Liberty views and are estimates.
+C0's column comes from run r18 (flow inputs of commit `4fa87da`): the
+`signoff` command and the project's scripts on its finish database, before
+its repair stage. C0 is not signed off.
 
-| Target | Required | A0, measured | B0, measured |
-|---|---|---|---|
-| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s |
-| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | 8 in every run (min = max) |
-| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | 2.0 cycles per eviction |
-| Bench coverage | 90% lines and branches | 100% (361 lines, 135 branches) | 100% (369 lines, 141 branches) |
-| Bench mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Gate-level bench | all runs, four starts | 24 of 24, synthesized and routed netlists | 24 of 24, resynthesized and ECO netlists |
-| Equivalence | netlist = synthesis = RTL | proved on the repaired netlist | ECO netlist = resynthesized patched RTL = patched Verilog |
-| Crossings | every crossing listed | 8 of 8 items | 8 of 8 items, the enable copy among them |
-| ECO size | at most 400 cells added or moved | - | 292 added, 0 moved (24 A0 gates removed) |
-| Frozen against A0 | clock tree, macros, pins, placement | - | 0 changes beyond the listed ECO cells |
-| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +58.1 ps (func SS) |
-| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +7.6 ps (FF), +14.4 ps (TT), +23.3 ps (SS) |
-| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 283.8 ps at SS) |
-| Clock-pin slew, TT | 60 ps | 55.4 ps | 55.7 ps |
-| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 51.4 ps |
-| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open) | 32.0 ps east at SS (open) |
-| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +58.1 ps (SS) |
-| Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | same, frozen |
-| Starting utilization | 50% | 50.0%; 56.3% placed | - |
-| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells |
-| Scan chains | at most 400 flops, one domain | 20 chains, 6,098 flops; shift simulation passes | 20 chains, 6,116 flops; shift simulation passes |
-| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | 0 unknown, RTL and ECO netlist |
-| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 |
-| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate |
-| DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same |
-| LVS, routing | clean | pass; router 0 violations | pass; router 0 violations |
-| Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) |
-| Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back |
+| Target | Required | A0, measured | B0, measured | C0, measured |
+|---|---|---|---|---|
+| Lookup rate | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s |
+| Latency, every header | 8 cycles, fixed | 8 in every run (min = max) | 8 in every run (min = max) | 8 in every run (min = max) |
+| Insert step rate | one step per 2 cycles | 2.0 cycles per eviction | 2.0 cycles per eviction | 2.0 cycles per eviction |
+| Bench coverage | 90% lines and branches | 100% (361 lines, 135 branches) | 100% (369 lines, 141 branches) | 100% (369 lines, 141 branches) |
+| Bench mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Gate-level bench | all runs, four starts | 24 of 24, synthesized and routed netlists | 24 of 24, resynthesized and ECO netlists | 24 of 24, C0 synthesis and routed netlists |
+| Equivalence | netlist = synthesis = RTL | proved on the repaired netlist | ECO netlist = resynthesized patched RTL = patched Verilog | routed netlist = C0 synthesis = patched Verilog |
+| Crossings | every crossing listed | 8 of 8 items | 8 of 8 items, the enable copy among them | 8 of 8 items, the enable copy among them |
+| ECO size | at most 400 cells added or moved | - | 292 added, 0 moved (24 A0 gates removed) | - (implemented again) |
+| Frozen against A0 | clock tree, macros, pins, placement | - | 0 changes beyond the listed ECO cells | - ; A0's port order on every edge (floorplan check) |
+| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +58.1 ps (func SS) | +96.0 ps (func SS) |
+| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +7.6 ps (FF), +14.4 ps (TT), +23.3 ps (SS) | -42.1 ps (FF) before hold repair (open) |
+| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 283.8 ps at SS) | 9 pins over at FF, worst 322.9 ps (open) |
+| Clock-pin slew, TT | 60 ps | 55.4 ps | 55.7 ps | 63.0 ps on 9 stash pins (open) |
+| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 51.4 ps | 54.2 ps |
+| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open) | 32.0 ps east at SS (open) | 12.4 ps west, 1.6 ps east at SS |
+| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +58.1 ps (SS) | +250.5 ps (SS) |
+| Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | same, frozen | die 194.83 x 121.77 um = 23,725 um2 (goal at most 23,800) |
+| Starting utilization | 50% | 50.0%; 56.3% placed | - | 59.3% (set by the area goal); 65.7% routed |
+| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells | 5.0% of 39,813 cells |
+| Scan chains | at most 400 flops, one domain | 20 chains, 6,098 flops; shift simulation passes | 20 chains, 6,116 flops; shift simulation passes | 20 chains, 6,100 flops; shift simulation passes |
+| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | 0 unknown, RTL and ECO netlist | 0 unknown, RTL and routed netlist |
+| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 | 39,813 |
+| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.89% VSS (15.1 mV), estimate |
+| DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same | 0 beyond a stock block's (52 of 260 windows) |
+| LVS, routing | clean | pass; router 0 violations | pass; router 0 violations | pass; router 0 violations |
+| Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) | 57.9 mW, of which banks 52.0 mW (estimate) |
+| Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back | not built yet |
 
 The step-path figures come from `make step-path` (`scripts/step_path.tcl`)
 on each sign-off extraction; A0's matches the hand measurement of r13. The
@@ -94,6 +99,39 @@ die outline is 211.68 x 132.30 um (core 207.36 x 127.98 um), fixed by the
 floorplan step from the first synthesis at 50% starting utilization, and
 stands in the locked limits as the goal `die_area_um2`.
 
+## C0
+
+C0 is the same block with B0's function (A0's RTL with the patch in `eco/`,
+stash depth 24) and the same ports on the same edges, implemented again from
+synthesis in a die of 194.83 x 121.77 um (23,725 um2), 85% of B0's, under
+`signoff/fortore_hmm_c0.toml` and its locked limits. Its plan is section 10.6
+of the specification: 6 um bank channels, the bank rows 38 um from the west
+edge, A0's port order and coordinates on every edge but the ring's, A0's
+grid, and a tree in which each edge's port registers have leaves of their
+own. `make c0` builds it into `build/c0`, `make signoff-c0` rebuilds it from
+an empty work area and signs it off, and `make views-c0` builds its views.
+
+Where C0 stands (runs r17 to r19): C0 is placed, clock-tree built and
+routed with no router violation (r18). On the finish database the `signoff`
+command passed 25 checks, among them equivalence with the patched RTL, the
+gate-level bench with B0's cases (24 of 24), LVS, DRC, routing, IR, the
+crossings, mutants, coverage and the die-area goal, and failed on four:
+hold, which the route stage leaves to the repair stage; nine FF data-pin
+slews up to 2.9 ps over 320 ps; nine clock pins of one stash leaf at
+63.0 ps against 60 ps at TT; and the record row, which only a recorded run
+of the signed-off database writes. The project's scripts all pass there,
+the clock report with the port registers of each edge within 12.4 ps of
+their mean (A0: 33.0 ps), and the displacement step keeps +250.5 ps at SS.
+The repair stage, which now also splits the clock leaves near the TT slew
+limit, is routing C0 again; its sign-off, C0's views and release 1.1 are
+still to come. Each open item stands in `signoff/pending`.
+
+![C0 global-route congestion](runs/fortore_hmm_c0_congestion.png)
+
+The map shows C0's global route of run r18 at the flow's layer budgets:
+the band between the bank rows and the hash in the west flank run hottest,
+with no overflow.
+
 ## What is closed and what is open
 
 Closed: the specification, reference model and bench; the RTL of every unit
@@ -106,8 +144,19 @@ sign-off (r16); the project's scan, reset, Vt, strap, step-path and floorplan
 checks on both; the hand-off views of both (`make views`) and the
 integration notes; release 1.0 (r16).
 
+Closed for C0: the plan and its review (specification, section 10.6; C1
+to C3 of the review table), its flow settings and make targets, the
+outline within the area goal with A0's port order, the first routed block
+(r18) and the trace of the repair stage's access-point stop (r19).
+
 Open:
 
+* C0 is not signed off. On r18's finish database four sign-off checks fail
+  (`signoff/pending`): hold (-42.1 ps at FF, repaired by the repair stage),
+  slew at FF (9 pins up to 322.9 ps against 320), clock-pin slew at TT
+  (63.0 ps against 60 on one stash leaf) and the record row. The repaired
+  database, its sign-off, `make signoff-c0` from a clean checkout, C0's
+  views and release 1.1 have not run yet.
 * The clock report's per-edge limit: three east port registers 33.0 ps (A0)
   and 32.0 ps (B0) from the east mean at SS, against 30 ps (r16). Three
   attempts missed it (r10, r12, r13; see `signoff/pending` and the run
@@ -142,6 +191,10 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `make views` | hand-off views of A0 and B0 in `build/views` |
 | `make step-path` | the displacement step's slack at SS on the sign-off extraction (150 ps for A0, met for B0); part of the sign-off scripts |
 | `make picture` | draws A0's signed-off database into `runs/fortore_hmm_routed.png` |
+| `make c0` | builds C0 through its repair stage in `build/c0` (`c0-synth` to `c0-finish`, `c0-repair` for single stages) |
+| `make check-floorplan-c0` | holds C0's placed design to its own floorplan targets, A0's port order among them |
+| `make signoff-c0` | rebuilds C0 from an empty work area and runs `signoff` on `signoff/fortore_hmm_c0.toml`, the project's scripts with their negative runs, the floorplan check and the remaining bench run |
+| `make views-c0` | hand-off views of C0 in `build/views/c0` |
 
 ## Layout of the repository
 
@@ -150,9 +203,9 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | replay bench, reference model and its generated cases |
 | `constraints/` | SDC by mode |
-| `flow/`, `Makefile`, `mk/` | flow settings and hooks |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of A0 and B0, locked limits, open items |
+| `flow/`, `Makefile`, `mk/` | flow settings and hooks; `flow/c0/` holds C0's own |
+| `scripts/` | the project's own checks, and the scripts for pin order, layout pictures, congestion maps and the access-point trace |
+| `signoff/` | sign-off configurations of A0, B0 and C0, locked limits, open items |
 | `eco/` | the B0 RTL patch, its victim-select netlist source and the ECO stage |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | run table and run records |
