@@ -25,3 +25,4 @@ r18,c0 cts,flow,30411,,,112.8,0,6.9,,not run,r18_c0_route.rst
 r18,c0 global route (A0 layer derating),flow,30411,,,,,,159 (M6 136; M7 23),not run,r18_c0_route.rst
 r18,c0 route + finish,flow,30411,42052,6269,51.5,0,-43.6,0 (35.7% usage),router 0,r18_c0_route.rst
 r19,a0 repair trace (changed nets only; scratch copy of r16),flow,,,,,,,,DRT-1231 in iteration 2,r19_repair_access_trace.rst
+r20,c0 repair + signoff,func+shift,30395,42673,6413,-54.2,-104.9,-58.3,0,0 beyond stock; router 0,r20_c0_repair_signoff.rst

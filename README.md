@@ -47,9 +47,9 @@ The RTL, model and bench figures come from commit `21df36d` (stash depth
 run r16 (`runs/r16_release.rst`); the views' figures from `make views` on
 its databases. Earlier runs are listed in `runs/runs.csv`. Figures through
 the SRAM macros rest on their typical-only Liberty views and are estimates.
-C0's column comes from run r18 (flow inputs of commit `4fa87da`): the
-`signoff` command and the project's scripts on its finish database, before
-its repair stage. C0 is not signed off.
+C0's column comes from run r20 (flow inputs of commit `76c0a72`): the
+`signoff` command with `--record` and the project's scripts on the database
+of C0's repair stage. C0 is not signed off.
 
 | Target | Required | A0, measured | B0, measured | C0, measured |
 |---|---|---|---|---|
@@ -63,24 +63,24 @@ its repair stage. C0 is not signed off.
 | Crossings | every crossing listed | 8 of 8 items | 8 of 8 items, the enable copy among them | 8 of 8 items, the enable copy among them |
 | ECO size | at most 400 cells added or moved | - | 292 added, 0 moved (24 A0 gates removed) | - (implemented again) |
 | Frozen against A0 | clock tree, macros, pins, placement | - | 0 changes beyond the listed ECO cells | - ; A0's port order on every edge (floorplan check) |
-| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +58.1 ps (func SS) | +96.0 ps (func SS) |
-| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +7.6 ps (FF), +14.4 ps (TT), +23.3 ps (SS) | -42.1 ps (FF) before hold repair (open) |
-| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 283.8 ps at SS) | 9 pins over at FF, worst 322.9 ps (open) |
-| Clock-pin slew, TT | 60 ps | 55.4 ps | 55.7 ps | 63.0 ps on 9 stash pins (open) |
-| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 51.4 ps | 54.2 ps |
-| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open) | 32.0 ps east at SS (open) | 12.4 ps west, 1.6 ps east at SS |
-| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +58.1 ps (SS) | +250.5 ps (SS) |
+| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +58.1 ps (func SS) | -54.2 ps (func SS, 3 endpoints; open) |
+| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +7.6 ps (FF), +14.4 ps (TT), +23.3 ps (SS) | -58.3 ps (FF), -35.5 ps (TT), -11.0 ps (SS) (open) |
+| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 283.8 ps at SS) | 1 pin over at SS, 320.3 ps (open) |
+| Clock-pin slew, TT | 60 ps | 55.4 ps | 55.7 ps | 53.7 ps |
+| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 51.4 ps | 89.7 ps, 3 ungated west registers (open) |
+| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open) | 32.0 ps east at SS (open) | 48.4 ps west (the same 3), 1.7 ps east at SS (open) |
+| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +58.1 ps (SS) | +230.3 ps (SS) |
 | Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | same, frozen | die 194.83 x 121.77 um = 23,725 um2 (goal at most 23,800) |
-| Starting utilization | 50% | 50.0%; 56.3% placed | - | 59.3% (set by the area goal); 65.7% routed |
-| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells | 5.0% of 39,813 cells |
+| Starting utilization | 50% | 50.0%; 56.3% placed | - | 59.3% (set by the area goal); 66.6% routed |
+| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells | 4.6% of 42,673 cells |
 | Scan chains | at most 400 flops, one domain | 20 chains, 6,098 flops; shift simulation passes | 20 chains, 6,116 flops; shift simulation passes | 20 chains, 6,100 flops; shift simulation passes |
 | Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | 0 unknown, RTL and ECO netlist | 0 unknown, RTL and routed netlist |
-| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 | 39,813 |
-| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.89% VSS (15.1 mV), estimate |
-| DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same | 0 beyond a stock block's (52 of 260 windows) |
+| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 | 42,673 |
+| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD (15.1 mV), estimate |
+| DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same | 0 beyond a stock block's (a sample of the windows) |
 | LVS, routing | clean | pass; router 0 violations | pass; router 0 violations | pass; router 0 violations |
-| Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) | 57.9 mW, of which banks 52.0 mW (estimate) |
-| Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back | not built yet |
+| Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) | 58.0 mW (estimate) |
+| Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back | built and read back (carry the open slack) |
 
 The step-path figures come from `make step-path` (`scripts/step_path.tcl`)
 on each sign-off extraction; A0's matches the hand measurement of r13. The
@@ -111,26 +111,27 @@ grid, and a tree in which each edge's port registers have leaves of their
 own. `make c0` builds it into `build/c0`, `make signoff-c0` rebuilds it from
 an empty work area and signs it off, and `make views-c0` builds its views.
 
-Where C0 stands (runs r17 to r19): C0 is placed, clock-tree built and
-routed with no router violation (r18). On the finish database the `signoff`
-command passed 25 checks, among them equivalence with the patched RTL, the
-gate-level bench with B0's cases (24 of 24), LVS, DRC, routing, IR, the
-crossings, mutants, coverage and the die-area goal, and failed on four:
-hold, which the route stage leaves to the repair stage; nine FF data-pin
-slews up to 2.9 ps over 320 ps; nine clock pins of one stash leaf at
-63.0 ps against 60 ps at TT; and the record row, which only a recorded run
-of the signed-off database writes. The project's scripts all pass there,
-the clock report with the port registers of each edge within 12.4 ps of
-their mean (A0: 33.0 ps), and the displacement step keeps +250.5 ps at SS.
-The repair stage, which now also splits the clock leaves near the TT slew
-limit, is routing C0 again; its sign-off, C0's views and release 1.1 are
-still to come. Each open item stands in `signoff/pending`.
+Where C0 stands (runs r17 to r20): C0 is placed, clock-tree built, routed
+and taken through its repair stage with no router violation (r18, r20).
+On the repaired database the `signoff` command (`--record`) passed 25
+checks, among them equivalence with the patched RTL, the gate-level bench
+with B0's cases (24 of 24), LVS, DRC, routing, IR, the crossings, mutants,
+coverage, clock-pin slew and the die-area goal, and three are open: slack
+(setup -54.2 ps on 3 compare endpoints, hold -58.3 ps at FF, -35.5 ps at TT
+and -11.0 ps at SS), clocks (the three ungated west port registers 89.7 ps
+after the clock's mean) and electrical (one data pin at 320.3 ps against
+320). Their causes are in run record r20: the repair stage's 2,856 hold
+buffers moved once the block was routed again, its session times no TT
+corner, and its clock-leaf split loaded the net that feeds the ungated
+west leaf. The project's scripts pass but the clock report, which finds the
+same three registers 48.4 ps from the west edge's mean; the east edge, A0's
+open item, lies within 1.7 ps, and the step path keeps +230.3 ps at SS.
+`make signoff-c0` from a clean checkout and release 1.1 have not run.
 
-![C0 global-route congestion](runs/fortore_hmm_c0_congestion.png)
-
-The map shows C0's global route of run r18 at the flow's layer budgets:
-the band between the bank rows and the hash in the west flank run hottest,
-with no overflow.
+C0's routed layout is `runs/fortore_hmm_c0_routed.png` (r20) and the
+congestion map of its global route `runs/fortore_hmm_c0_congestion.png`
+(r18): the band between the bank rows and the hash in the west flank run
+hottest, with no overflow.
 
 ## What is closed and what is open
 
@@ -146,17 +147,19 @@ integration notes; release 1.0 (r16).
 
 Closed for C0: the plan and its review (specification, section 10.6; C1
 to C3 of the review table), its flow settings and make targets, the
-outline within the area goal with A0's port order, the first routed block
-(r18) and the trace of the repair stage's access-point stop (r19).
+outline within the area goal with A0's port order, the routed and repaired
+block (r18, r20) with its views built and read back, and the trace of the
+repair stage's access-point stop (r19).
 
 Open:
 
-* C0 is not signed off. On r18's finish database four sign-off checks fail
-  (`signoff/pending`): hold (-42.1 ps at FF, repaired by the repair stage),
-  slew at FF (9 pins up to 322.9 ps against 320), clock-pin slew at TT
-  (63.0 ps against 60 on one stash leaf) and the record row. The repaired
-  database, its sign-off, `make signoff-c0` from a clean checkout, C0's
-  views and release 1.1 have not run yet.
+* C0 is not signed off (run r20, `signoff/pending`): slack (setup -54.2 ps
+  at SS on 3 endpoints; hold -58.3 ps at FF, -35.5 ps at TT, -11.0 ps at
+  SS), clocks (three ungated west port registers 89.7 ps from the clock's
+  mean, limit 62.5) and electrical (one pin at 320.3 ps against 320). The
+  clock report on C0 fails for the same three registers (48.4 ps from the
+  west mean, limit 30). `make signoff-c0` from a clean checkout and release
+  1.1 have not run.
 * The clock report's per-edge limit: three east port registers 33.0 ps (A0)
   and 32.0 ps (B0) from the east mean at SS, against 30 ps (r16). Three
   attempts missed it (r10, r12, r13; see `signoff/pending` and the run
