@@ -165,6 +165,9 @@ Open:
   attempts missed it (r10, r12, r13; see `signoff/pending` and the run
   records). Sign-off's own port skew bar, 62.5 ps from the clock's mean,
   passes at 50.5 and 51.4 ps. B0 keeps A0's clock tree, so it cannot move.
+  C0's own tree keeps its east registers within 1.7 ps and its gated west
+  registers within the limit, but its three ungated west registers read
+  48.4 ps (r20), for the cause given in the C0 item above.
 * The displacement step in B0 keeps 58.1 ps at SS. The victim select costs
   about 247 ps of the step path, more than the 150 ps that the specification
   reserves for it in A0; the path is met because A0 closed it at +304.9 ps.
