@@ -133,7 +133,8 @@ $(C0_STAMPS)/repair.done: $(C0_STAMPS)/finish.done $(C0_STAMPS)/repair.sha
 	LEAVES_OUTPUT=$(C0_REPAIR_HOME)/clock_leaves.txt $(C0_REPAIR_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/c0/clock_leaves.tcl RUN_LOG_NAME_STEM=6_clock_leaves
 	REPAIR_INPUT=$(C0_REPAIR_INPUT) REPAIR_SPEF_SLOW=$(C0_REPAIR_SPEF)/SS.spef \
-	REPAIR_SPEF_FAST=$(C0_REPAIR_SPEF)/FF.spef REPAIR_CLOCK_LEAVES=$(C0_REPAIR_HOME)/clock_leaves.txt \
+	REPAIR_SPEF_FAST=$(C0_REPAIR_SPEF)/FF.spef REPAIR_SPEF_TYPICAL=$(C0_REPAIR_SPEF)/TT.spef \
+	REPAIR_CLOCK_LEAVES=$(C0_REPAIR_HOME)/clock_leaves.txt \
 	$(C0_REPAIR_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/c0/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
 	$(C0_REPAIR_ORFS) do-gds

@@ -2,10 +2,10 @@
 # clock_leaves.tcl  Clock leaves over the TT slew limit
 ###############################################################################
 
-# The clock-pin slew limit holds at TT, which the repair session does not
-# load, so this session times the typical corner on the sign-off extraction
-# and lists every leaf net with a register or bank clock pin within 4 ps of
-# the limit. The repair stage splits those leaves.
+# The clock-pin slew limit holds at TT. This session times the typical
+# corner on the sign-off extraction of the finish database and lists every
+# leaf net with a register or bank clock pin within 4 ps of the limit, which
+# the repair stage reports without changing the tree.
 read_db $::env(LEAVES_DB)
 set block [ord::get_db_block]
 

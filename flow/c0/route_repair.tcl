@@ -8,12 +8,17 @@
 read_db $::env(REPAIR_INPUT)
 set block [ord::get_db_block]
 
-define_corners slow fast
+# Hold is signed off at SS, TT and FF. Without the typical corner here, 55
+# endpoints missed hold at TT alone (run r20), so all three are repaired.
+define_corners slow fast typical
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $library
 }
 foreach library $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $library
+}
+foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner typical $library
 }
 
 set ::clock_tree_built 1
@@ -30,6 +35,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the zero-length segments on which the detailed route of run r07 crashed.
 read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
 read_spef -corner fast $::env(REPAIR_SPEF_FAST)
+read_spef -corner typical $::env(REPAIR_SPEF_TYPICAL)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -85,64 +91,25 @@ global_route -start_incremental
 #==============================================================================
 # Clock leaves over the TT slew limit
 #==============================================================================
-# The farther half of the sinks of each listed leaf (by distance from its
-# buffer) moves to a new buffer of the same cell beside them, fed from the
-# old buffer's input net, so they keep the same number of buffers. The split
-# leaves are routed again with every other net below.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-set split 0
+# The tree stage splits every leaf that spans more than 30 um, so no clock
+# net is changed here. A leaf split in this session (run r20) was timed on
+# the finish database's extraction of its feed net, which no longer held
+# the new branch: the feed net's added wire delayed the bank clock and the
+# west port registers by 80 to 100 ps once routed, and the hold buffers and
+# timing figures of that session were wrong around it. The leaves that the
+# typical-corner session lists are reported, and sign-off judges them.
 set listing [open $::env(REPAIR_CLOCK_LEAVES)]
-foreach name [split [string trim [read $listing]] "\n"] {
-  set net [$block findNet $name]
-  if {$name eq "" || $net eq "NULL"} continue
-  set driver [net_driver $net]
-  if {$driver eq ""} continue
-  set buffer [$driver getInst]
-  set box [$buffer getBBox]
-  set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend sinks [list $iterm $x $y [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
-  }
-  if {[llength $sinks] < 2} continue
-  set far [lrange [lsort -integer -index 3 $sinks] [expr {[llength $sinks] / 2}] end]
-
-  set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
-  set master [$buffer getMaster]
-  set new [odb::dbInst_create $block $master clkbuf_repair_$split]
-  $new setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
-  $new setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block clknet_repair_$split]
-  $leaf setSigType CLOCK
-  [$new findITerm A] connect [[$buffer findITerm A] getNet]
-  [$new findITerm Y] connect $leaf
-  foreach entry $far {
-    [lindex $entry 0] disconnect
-    [lindex $entry 0] connect $leaf
-  }
-  utl::report "Repair: clock leaf $name gives [llength $far] of its sinks to [$new getName]"
-  incr split
-}
+set leaves [lsearch -all -inline -not [split [string trim [read $listing]] "\n"] ""]
 close $listing
-global_connect
-utl::report "Repair: $split clock leaves split"
+foreach name $leaves {
+  utl::report "Repair: clock leaf $name is within 4 ps of the TT clock-pin slew limit"
+}
+utl::report "Repair: [llength $leaves] clock leaves within 4 ps of the TT slew limit, none changed"
 
-repair_design
+# Slew and load are repaired inside their limits by the flow's margins, as in
+# every other stage: without them one scan input reached 320.3 ps against
+# 320 after the final route (r20).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # repair_timing can stop short of the margin on a few endpoints (RSZ-0064).
