@@ -105,40 +105,53 @@ $(C0_STAMPS)/finish.done: $(C0_STAMPS)/route.done $(C0_STAMPS)/finish.sha
 # Repair on the routed block
 #==============================================================================
 # As for A0: a copy of the final database in a work area of its own, timed
-# with the sign-off extraction. Its result is the database that C0 signs off.
+# with the sign-off extraction. The repair routes every signal net again, and
+# its session cannot time the wires of the nets it creates, so the stage runs
+# twice: the second pass repairs, on the first pass's sign-off extraction,
+# what the first pass's new routes moved (19 slew pins and 3 hold endpoints
+# after the first pass in run r21). The second pass's result is the database
+# that C0 signs off.
 C0_REPAIR_HOME    := $(C0_HOME)/repair
-C0_REPAIR_INPUT   := $(C0_REPAIR_HOME)/6_final.odb
-C0_REPAIR_SPEF    := $(C0_HOME)/repair_input/parasitics
 C0_REPAIR_RESULTS := $(C0_REPAIR_HOME)/results/asap7/fortore_hmm/base
+C0_REPAIR1_HOME   := $(C0_HOME)/repair_1
 c0_repair_inputs   = flow/c0/route_repair.tcl flow/c0/clock_leaves.tcl flow/c0/route_layers.tcl
 
-C0_REPAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One repair pass: work area, input results folder.
+c0_repair_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(C0_CONFIG) \
-                   WORK_HOME=$(C0_REPAIR_HOME) \
+                   WORK_HOME=$(1) \
                    NUM_CORES=$(NUM_CORES) \
                    VERILOG_FILES="$$(echo $(C0_SRC)/rtl/*.v)" \
                    DONT_USE_CELLS="$(DONT_USE)"
+
+define c0_repair_pass
+rm -rf $(1)
+mkdir -p $(1)
+signoff run signoff/fortore_hmm_c0.toml --only parasitics -j $(NUM_CORES) \
+  -D results=$(2) --out $(1)_input
+cp $(2)/6_final.odb $(1)/6_final.odb
+LEAVES_DB=$(1)/6_final.odb LEAVES_SPEF=$(1)_input/parasitics/TT.spef LEAVES_SLEW_LIMIT=60 \
+LEAVES_OUTPUT=$(1)/clock_leaves.txt $(call c0_repair_orfs,$(1)) run \
+  RUN_SCRIPT=$(CURDIR)/flow/c0/clock_leaves.tcl RUN_LOG_NAME_STEM=6_clock_leaves
+REPAIR_INPUT=$(1)/6_final.odb REPAIR_SPEF_SLOW=$(1)_input/parasitics/SS.spef \
+REPAIR_SPEF_FAST=$(1)_input/parasitics/FF.spef REPAIR_SPEF_TYPICAL=$(1)_input/parasitics/TT.spef \
+REPAIR_CLOCK_LEAVES=$(1)/clock_leaves.txt \
+$(call c0_repair_orfs,$(1)) run \
+  RUN_SCRIPT=$(CURDIR)/flow/c0/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
+$(call c0_repair_orfs,$(1)) do-gds
+cp $(C0_RESULTS)/1_2_yosys.v $(C0_RESULTS)/scan_chains.tsv $(1)/results/asap7/fortore_hmm/base/
+endef
 
 .PHONY: c0 c0-repair
 c0: c0-repair
 c0-repair: $(C0_STAMPS)/repair.done
 
-$(C0_STAMPS)/repair.done: $(C0_STAMPS)/finish.done $(C0_STAMPS)/repair.sha
-	rm -rf $(C0_REPAIR_HOME)
-	mkdir -p $(C0_REPAIR_HOME)
-	signoff run signoff/fortore_hmm_c0.toml --only parasitics -j $(NUM_CORES) \
-	  -D results=$(C0_RESULTS) --out $(dir $(C0_REPAIR_SPEF))
-	cp $(C0_RESULTS)/6_final.odb $(C0_REPAIR_INPUT)
-	LEAVES_DB=$(C0_REPAIR_INPUT) LEAVES_SPEF=$(C0_REPAIR_SPEF)/TT.spef LEAVES_SLEW_LIMIT=60 \
-	LEAVES_OUTPUT=$(C0_REPAIR_HOME)/clock_leaves.txt $(C0_REPAIR_ORFS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/c0/clock_leaves.tcl RUN_LOG_NAME_STEM=6_clock_leaves
-	REPAIR_INPUT=$(C0_REPAIR_INPUT) REPAIR_SPEF_SLOW=$(C0_REPAIR_SPEF)/SS.spef \
-	REPAIR_SPEF_FAST=$(C0_REPAIR_SPEF)/FF.spef REPAIR_SPEF_TYPICAL=$(C0_REPAIR_SPEF)/TT.spef \
-	REPAIR_CLOCK_LEAVES=$(C0_REPAIR_HOME)/clock_leaves.txt \
-	$(C0_REPAIR_ORFS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/c0/route_repair.tcl RUN_LOG_NAME_STEM=6_route_repair
-	$(C0_REPAIR_ORFS) do-gds
-	cp $(C0_RESULTS)/1_2_yosys.v $(C0_RESULTS)/scan_chains.tsv $(C0_REPAIR_RESULTS)/
+$(C0_STAMPS)/repair_1.done: $(C0_STAMPS)/finish.done $(C0_STAMPS)/repair.sha
+	$(call c0_repair_pass,$(C0_REPAIR1_HOME),$(C0_RESULTS))
+	touch $@
+
+$(C0_STAMPS)/repair.done: $(C0_STAMPS)/repair_1.done
+	$(call c0_repair_pass,$(C0_REPAIR_HOME),$(C0_REPAIR1_HOME)/results/asap7/fortore_hmm/base)
 	touch $@
 
 #==============================================================================
