@@ -21,14 +21,8 @@ foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner typical $library
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
 #==============================================================================
-# Extracted parasitics
+# Extracted parasitics, then constraints
 #==============================================================================
 # The sign-off command's extraction is read into each corner. Extraction in
 # this session drops the router's patches from the wires, the likely cause of
@@ -36,6 +30,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
 read_spef -corner fast $::env(REPAIR_SPEF_FAST)
 read_spef -corner typical $::env(REPAIR_SPEF_TYPICAL)
+
+# The port budgets count from the register nearest the clock's mean
+# arrival, which the constraints choose when they are read. Read before the
+# extraction, they chose it from unloaded wires: on r21's second pass the
+# session then timed scan_in[3] to beat_data[155] at FF at +51.1 ps where
+# sign-off reads -2.9 ps, and at -2.2 ps with the extraction read first.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
