@@ -308,12 +308,13 @@ table ``flow/c0/pin_order.tsv`` that C0's pin step reads.
 C0's grid is A0's (section 7): the same M9 straps, width and pitch, the same
 M8 straps over the bank rows and the same stacks, in a smaller die, so its
 abstract holds fewer straps. With the M9 straps held at the supply, C0's own drop at the workload
-is 2.15% (15.1 mV) on VDD and 1.89% (13.2 mV) on VSS (run r20, estimate),
+is 2.15% (15.1 mV) on VDD and 1.89% (13.2 mV) on VSS (run r21, estimate),
 within 0.01 points of A0's, since each bank is fed through the same stacks.
 The top's allocation is therefore A0's: it must hold C0's M9 straps within
 5.9 mV of VDD and 7.8 mV of VSS while the block draws about 83 mA at 0.7 V
 (58.0 mW at TT, 52.0 mW of it in the banks, estimate). C0 is not signed
-off yet (README), so its views carry the open slack of run r20.
+off yet (README): its views, from the second repair pass of run r21,
+carry hold at FF 2.9 ps short on two west scan inputs.
 
 10.3 Where C0's views differ from B0's
 --------------------------------------

@@ -26,3 +26,8 @@ r18,c0 global route (A0 layer derating),flow,30411,,,,,,159 (M6 136; M7 23),not 
 r18,c0 route + finish,flow,30411,42052,6269,51.5,0,-43.6,0 (35.7% usage),router 0,r18_c0_route.rst
 r19,a0 repair trace (changed nets only; scratch copy of r16),flow,,,,,,,,DRT-1231 in iteration 2,r19_repair_access_trace.rst
 r20,c0 repair + signoff,func+shift,30395,42673,6413,-54.2,-104.9,-58.3,0,0 beyond stock; router 0,r20_c0_repair_signoff.rst
+r21,c0 cts (leaves split from 30 um),flow,30411,,,111.2,0,7.6,,not run,r21_c0_rebuild.rst
+r21,c0 global route,flow,30411,,,56.0,0,-19.4,0 (35.5% usage),not run,r21_c0_rebuild.rst
+r21,c0 route + finish + signoff,func+shift,30395,39862,6228,133.3,0,-18.0,0,0 beyond stock; router 0,r21_c0_rebuild.rst
+r21,c0 repair pass 1 + signoff,func+shift,30395,42592,6428,3.6,0,-3.3,0,0 beyond stock; router 0,r21_c0_rebuild.rst
+r21,c0 repair pass 2 + signoff --record,func+shift,30395,42724,6438,1.1,0,-2.9,0,0 beyond stock; router 0,r21_c0_rebuild.rst

@@ -43,17 +43,17 @@ fortore_hmm_c0,bench_latency_cycles,8
 fortore_hmm_c0,bench_lookup_gbps,409.6
 fortore_hmm_c0,bench_stream_end_ns,19493.8
 fortore_hmm_c0,bench_stream_start_ns,14493.8
-fortore_hmm_c0,cell_area_um2,6412.63
+fortore_hmm_c0,cell_area_um2,6437.78
 fortore_hmm_c0,core_area_um2,22375.6
 fortore_hmm_c0,die_area_um2,23724.7
 fortore_hmm_c0,excepted_endpoints,892
 fortore_hmm_c0,exceptions,18
-fortore_hmm_c0,hold_slack_ns,-0.058308
+fortore_hmm_c0,hold_slack_ns,-0.002912
 fortore_hmm_c0,latency_spread_cycles,0
 fortore_hmm_c0,max_delays_ns,15.25
 fortore_hmm_c0,period_ns,1.25
-fortore_hmm_c0,power_mw,58.0145
-fortore_hmm_c0,setup_slack_ns,-0.054201
+fortore_hmm_c0,power_mw,58.0464
+fortore_hmm_c0,setup_slack_ns,0.001095
 fortore_hmm_c0,synth_cells,30395
 fortore_hmm_c0,timed_endpoints,26584
-fortore_hmm_c0,wire_length_um,561775
+fortore_hmm_c0,wire_length_um,559760

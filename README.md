@@ -18,8 +18,9 @@ differs from it by 292 cells, too few to see at this scale.
 **Status: release 1.0. A0 and B0 are each signed off by the `signoff`
 command (SIGNOFF PASS); one project check, the clock report's per-edge
 port-register limit, stays open on both after three attempts. C0, B0's
-function in a die of 85% of the area, is implemented and routed but not
-signed off (section C0 below).**
+function in a die of 85% of the area, passes every sign-off check but hold
+at FF, which two scan inputs miss by 2.9 ps (run r21); it is not signed off
+and release 1.1 is not recorded (section C0 below).**
 
 Release 1.0 is run r16 (`runs/r16_release.rst`): `make signoff` from a clean
 checkout, with an empty build folder, on a freshly set-up machine. The clone
@@ -47,9 +48,9 @@ The RTL, model and bench figures come from commit `21df36d` (stash depth
 run r16 (`runs/r16_release.rst`); the views' figures from `make views` on
 its databases. Earlier runs are listed in `runs/runs.csv`. Figures through
 the SRAM macros rest on their typical-only Liberty views and are estimates.
-C0's column comes from run r20 (flow inputs of commit `76c0a72`): the
+C0's column comes from run r21 (flow inputs of commit `7667d0f`): the
 `signoff` command with `--record` and the project's scripts on the database
-of C0's repair stage. C0 is not signed off.
+of the second pass of C0's repair stage. C0 is not signed off.
 
 | Target | Required | A0, measured | B0, measured | C0, measured |
 |---|---|---|---|---|
@@ -63,24 +64,24 @@ of C0's repair stage. C0 is not signed off.
 | Crossings | every crossing listed | 8 of 8 items | 8 of 8 items, the enable copy among them | 8 of 8 items, the enable copy among them |
 | ECO size | at most 400 cells added or moved | - | 292 added, 0 moved (24 A0 gates removed) | - (implemented again) |
 | Frozen against A0 | clock tree, macros, pins, placement | - | 0 changes beyond the listed ECO cells | - ; A0's port order on every edge (floorplan check) |
-| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +58.1 ps (func SS) | -54.2 ps (func SS, 3 endpoints; open) |
-| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +7.6 ps (FF), +14.4 ps (TT), +23.3 ps (SS) | -58.3 ps (FF), -35.5 ps (TT), -11.0 ps (SS) (open) |
-| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 283.8 ps at SS) | 1 pin over at SS, 320.3 ps (open) |
-| Clock-pin slew, TT | 60 ps | 55.4 ps | 55.7 ps | 53.7 ps |
-| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 51.4 ps | 89.7 ps, 3 ungated west registers (open) |
-| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open) | 32.0 ps east at SS (open) | 48.4 ps west (the same 3), 1.7 ps east at SS (open) |
-| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +58.1 ps (SS) | +230.3 ps (SS) |
+| Setup, sign-off | met in every mode and corner | +128.2 ps (func SS) | +58.1 ps (func SS) | +1.1 ps (func SS) |
+| Hold, sign-off | met at SS, TT and FF | +7.3 ps (FF), +14.7 ps (TT), +23.6 ps (SS) | +7.6 ps (FF), +14.4 ps (TT), +23.3 ps (SS) | -2.9 ps (FF, 2 scan inputs; open), +3.5 ps (TT), +2.5 ps (SS) |
+| Slew and load, sign-off | Liberty and SDC limits | 0 pins over (worst 279.5 ps at SS, limit 320) | 0 pins over (worst 283.8 ps at SS) | 0 pins over (worst 255.9 ps at SS) |
+| Clock-pin slew, TT | 60 ps | 55.4 ps | 55.7 ps | 43.8 ps |
+| Port registers, sign-off | within 62.5 ps of the mean | 50.5 ps | 51.4 ps | 45.9 ps |
+| Port registers, per edge | within 30 ps of the edge's mean | 33.0 ps east at SS (open) | 32.0 ps east at SS (open) | within 12.1 ps on both edges |
+| Displacement step slack | 150 ps kept in A0 for B0; met in B0 | +304.9 ps (SS) | +58.1 ps (SS) | +232.4 ps (SS) |
 | Outline | 1.6:1, at most 28,010 um2 | die 211.68 x 132.30 um = 28,005 um2 | same, frozen | die 194.83 x 121.77 um = 23,725 um2 (goal at most 23,800) |
-| Starting utilization | 50% | 50.0%; 56.3% placed | - | 59.3% (set by the area goal); 66.6% routed |
-| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells | 4.6% of 42,673 cells |
+| Starting utilization | 50% | 50.0%; 56.3% placed | - | 59.3% (set by the area goal); 66.7% routed |
+| SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells | 4.7% of 42,724 cells |
 | Scan chains | at most 400 flops, one domain | 20 chains, 6,098 flops; shift simulation passes | 20 chains, 6,116 flops; shift simulation passes | 20 chains, 6,100 flops; shift simulation passes |
 | Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | 0 unknown, RTL and ECO netlist | 0 unknown, RTL and routed netlist |
-| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 | 42,673 |
-| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD (15.1 mV), estimate |
+| Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 | 42,724 |
+| Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD (15.1 mV), 1.89% VSS, estimate |
 | DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same | 0 beyond a stock block's (a sample of the windows) |
 | LVS, routing | clean | pass; router 0 violations | pass; router 0 violations | pass; router 0 violations |
 | Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) | 58.0 mW (estimate) |
-| Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back | built and read back (carry the open slack) |
+| Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back | built from r21 and read back: FF passes; SS fails on one port, hdr_in_data[369], whose hold arc is 71.0 ps optimistic (limit 70; open) |
 
 The step-path figures come from `make step-path` (`scripts/step_path.tcl`)
 on each sign-off extraction; A0's matches the hand measurement of r13. The
@@ -111,24 +112,27 @@ grid, and a tree in which each edge's port registers have leaves of their
 own. `make c0` builds it into `build/c0`, `make signoff-c0` rebuilds it from
 an empty work area and signs it off, and `make views-c0` builds its views.
 
-Where C0 stands (runs r17 to r20): C0 is placed, clock-tree built, routed
-and taken through its repair stage with no router violation (r18, r20).
-On the repaired database the `signoff` command (`--record`) passed 25
+Where C0 stands (runs r17 to r21): C0 is placed, clock-tree built, routed
+and taken through its repair stage with no router violation. In run r21
+the tree step split every leaf longer than 30 um, and the repair stage ran
+in two passes, the second on the first pass's sign-off extraction. On the
+second pass's database the `signoff` command (`--record`) passed 25
 checks, among them equivalence with the patched RTL, the gate-level bench
 with B0's cases (24 of 24), LVS, DRC, routing, IR, the crossings, mutants,
-coverage, clock-pin slew and the die-area goal, and three are open: slack
-(setup -54.2 ps on 3 compare endpoints, hold -58.3 ps at FF, -35.5 ps at TT
-and -11.0 ps at SS), clocks (the three ungated west port registers 89.7 ps
-after the clock's mean) and electrical (one data pin at 320.3 ps against
-320). Their causes are in run record r20: the repair stage's 2,856 hold
-buffers moved once the block was routed again, its session times no TT
-corner, and its clock-leaf split loaded the net that feeds the ungated
-west leaf. The project's scripts pass but the clock report, which finds the
-same three registers 48.4 ps from the west edge's mean; the east edge, A0's
-open item, lies within 1.7 ps, and the step path keeps +230.3 ps at SS.
-`make signoff-c0` from a clean checkout and release 1.1 have not run.
+coverage, slew and load, clock-pin slew (43.8 ps at TT), port skew
+(45.9 ps) and the die-area goal. One class is open: hold at FF, where two
+scan inputs of the west edge end 2.9 ps short (setup is met by 1.1 ps at
+SS, hold at SS and TT by 2.5 and 3.5 ps). Its cause is in run record r21:
+the repair session read the constraints before the extraction, so the
+port budgets it repaired against counted from a reference register chosen
+on unloaded wires, and it timed that path 53 ps better than sign-off
+does. The repair session now reads the extraction first; that change is
+committed but not yet built. Every project script passes on C0, the
+clock report with both edges within 12.1 ps of their mean, and the step
+path keeps +232.4 ps at SS. `make signoff-c0` from a clean checkout and
+release 1.1 have not run.
 
-C0's routed layout is `runs/fortore_hmm_c0_routed.png` (r20) and the
+C0's routed layout is `runs/fortore_hmm_c0_routed.png` (r21, second repair pass) and the
 congestion map of its global route `runs/fortore_hmm_c0_congestion.png`
 (r18): the band between the bank rows and the hash in the west flank run
 hottest, with no overflow.
@@ -148,26 +152,34 @@ integration notes; release 1.0 (r16).
 Closed for C0: the plan and its review (specification, section 10.6; C1
 to C3 of the review table), its flow settings and make targets, the
 outline within the area goal with A0's port order, the routed and repaired
-block (r18, r20) with its views built and read back, and the trace of the
-repair stage's access-point stop (r19).
+block (r21) with its views, the trace of the repair stage's access-point
+stop (r19), and in r21 every sign-off class but hold at FF: setup, slew and
+load, clock-pin slew, port skew, IR, DRC, LVS and routing, and every
+project script, the clock report among them.
 
 Open:
 
-* C0 is not signed off (run r20, `signoff/pending`): slack (setup -54.2 ps
-  at SS on 3 endpoints; hold -58.3 ps at FF, -35.5 ps at TT, -11.0 ps at
-  SS), clocks (three ungated west port registers 89.7 ps from the clock's
-  mean, limit 62.5) and electrical (one pin at 320.3 ps against 320). The
-  clock report on C0 fails for the same three registers (48.4 ps from the
-  west mean, limit 30). `make signoff-c0` from a clean checkout and release
-  1.1 have not run.
+* C0 is not signed off (run r21, `signoff/pending`): hold at FF, -2.9 ps
+  on two west scan inputs (`scan_in[3]` to `beat_data[155]`, `scan_in[2]`
+  to `beat_data[147]`). The cause and its fix are in run record r21; the
+  fix is committed and not built. Setup at SS is met by only 1.1 ps, on
+  the compare path that carries hold buffers for a short path from the
+  bank capture registers. `make signoff-c0` from a clean checkout and
+  release 1.1 have not run.
+* C0's views (`make views-c0`, r21): read back at SS, the Liberty model is
+  71.0 ps optimistic for hold and 20.9 ps pessimistic for setup at one
+  port, `hdr_in_data[369]`, against the accuracy limits of 70 and 20 ps
+  that the integration notes state; every other port and the FF model are
+  within them. The model gives each arc one value from the late analysis,
+  and this input's path carries a chain of hold buffers whose early and
+  late delays lie far apart.
 * The clock report's per-edge limit: three east port registers 33.0 ps (A0)
   and 32.0 ps (B0) from the east mean at SS, against 30 ps (r16). Three
   attempts missed it (r10, r12, r13; see `signoff/pending` and the run
   records). Sign-off's own port skew bar, 62.5 ps from the clock's mean,
   passes at 50.5 and 51.4 ps. B0 keeps A0's clock tree, so it cannot move.
-  C0's own tree keeps its east registers within 1.7 ps and its gated west
-  registers within the limit, but its three ungated west registers read
-  48.4 ps (r20), for the cause given in the C0 item above.
+  C0's own tree, with leaves planned for its port registers, passes it
+  (within 12.1 ps, r21).
 * The displacement step in B0 keeps 58.1 ps at SS. The victim select costs
   about 247 ps of the step path, more than the 150 ps that the specification
   reserves for it in A0; the path is met because A0 closed it at +304.9 ps.
