@@ -19,8 +19,9 @@ differs from it by 292 cells, too few to see at this scale.
 command (SIGNOFF PASS); one project check, the clock report's per-edge
 port-register limit, stays open on both after three attempts. C0, B0's
 function in a die of 85% of the area, passes every sign-off check but hold
-at FF, which two scan inputs miss by 2.9 ps (run r21); it is not signed off
-and release 1.1 is not recorded (section C0 below).**
+at FF, which two scan inputs miss by 2.9 ps (run r21), and its views read
+back within their accuracy limits but at one port at SS; it is not signed
+off and release 1.1 is not recorded (section C0 below).**
 
 Release 1.0 is run r16 (`runs/r16_release.rst`): `make signoff` from a clean
 checkout, with an empty build folder, on a freshly set-up machine. The clone
