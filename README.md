@@ -127,8 +127,10 @@ SS, hold at SS and TT by 2.5 and 3.5 ps). Its cause is in run record r21:
 the repair session read the constraints before the extraction, so the
 port budgets it repaired against counted from a reference register chosen
 on unloaded wires, and it timed that path 53 ps better than sign-off
-does. The repair session now reads the extraction first; that change is
-committed but not yet built. Every project script passes on C0, the
+does. The repair session now reads the extraction first. A trial second
+pass with that change, on r21's first-pass database, passed every
+sign-off check (run r22: hold +5.1 ps at FF, setup +6.9 ps at SS); the
+make flow with it has not yet been built. Every project script passes on C0, the
 clock report with both edges within 12.1 ps of their mean, and the step
 path keeps +232.4 ps at SS. `make signoff-c0` from a clean checkout and
 release 1.1 have not run.
@@ -162,8 +164,9 @@ Open:
 
 * C0 is not signed off (run r21, `signoff/pending`): hold at FF, -2.9 ps
   on two west scan inputs (`scan_in[3]` to `beat_data[155]`, `scan_in[2]`
-  to `beat_data[147]`). The cause and its fix are in run record r21; the
-  fix is committed and not built. Setup at SS is met by only 1.1 ps, on
+  to `beat_data[147]`). The cause and its fix are in run record r21; a
+  trial of the fix passed every sign-off check (r22), and the make flow
+  with it is not built. Setup at SS is met by only 1.1 ps, on
   the compare path that carries hold buffers for a short path from the
   bank capture registers. `make signoff-c0` from a clean checkout and
   release 1.1 have not run.
