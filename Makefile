@@ -47,7 +47,7 @@ repair_settings    = 1,$$
 #==============================================================================
 # Stages
 #==============================================================================
-.PHONY: synth floorplan place cts route finish check-floorplan
+.PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-negative
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
@@ -142,11 +142,29 @@ $(STAMPS)/repair.done: $(STAMPS)/finish.done $(STAMPS)/repair.sha
 #==============================================================================
 # Checks
 #==============================================================================
+CHECK_FLOORPLAN = openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+CHECK_A0        = CHECK_DB=$(RESULTS)/3_place.odb CHECK_SYNTH=$(RESULTS)/1_synth.odb CHECK_REVISION=a0
+
 check-floorplan: $(STAMPS)/place.done
-	CHECK_DB=$(RESULTS)/3_place.odb \
-	CHECK_SYNTH=$(RESULTS)/1_synth.odb \
-	CHECK_CONFIG=flow/config.mk \
-	openroad -exit -no_splash -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	$(CHECK_A0) CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+
+# Each run must fail: a floorplan that breaks every placement target, and
+# the placed block with settings whose utilization or aspect was changed.
+check-floorplan-negative: $(STAMPS)/place.done
+	@$(call refused,CHECK_DB=tests/cases/check_floorplan_bad.def CHECK_SYNTH_AREA=4846.5 CHECK_REVISION=a0 \
+	  CHECK_CONFIG=flow/config.mk $(CHECK_FLOORPLAN),$(SCRIPTS_RUN)/check_floorplan_bad.log,CHECK FAIL: 7 of 8 checks)
+	@$(call changed_setting,flow/config.mk,START_UTILIZATION,50,60)
+	@$(call refused,$(CHECK_A0) CHECK_CONFIG=$(SCRIPTS_RUN)/START_UTILIZATION_60.mk $(CHECK_FLOORPLAN),\
+	  $(SCRIPTS_RUN)/check_floorplan_utilization.log,START_UTILIZATION 60)
+	@$(call changed_setting,flow/config.mk,OUTLINE_ASPECT,1.6,1.4)
+	@$(call refused,$(CHECK_A0) CHECK_CONFIG=$(SCRIPTS_RUN)/OUTLINE_ASPECT_1.4.mk $(CHECK_FLOORPLAN),\
+	  $(SCRIPTS_RUN)/check_floorplan_aspect.log,OUTLINE_ASPECT 1.4)
+
+# Copies settings $(1) with $(2) changed from $(3) to $(4), into $(SCRIPTS_RUN)/$(2)_$(4).mk.
+changed_setting = mkdir -p $(SCRIPTS_RUN); \
+  sed -E 's/^(export $(2) +[:?]?= *)$(3)$$/\1$(4)/' $(1) > $(SCRIPTS_RUN)/$(2)_$(4).mk; \
+  grep -E -q '^export $(2) +[:?]?= *$(4)$$' $(SCRIPTS_RUN)/$(2)_$(4).mk || \
+  { echo "$(2) = $(3) not found in $(1)"; exit 1; }
 
 .PHONY: FORCE
 FORCE:

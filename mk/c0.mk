@@ -157,19 +157,24 @@ $(C0_STAMPS)/repair.done: $(C0_STAMPS)/repair_1.done
 #==============================================================================
 # Checks and sign-off
 #==============================================================================
-.PHONY: check-floorplan-c0 c0-bench signoff-c0 signoff-c0-run signoff-c0-scripts views-c0 ci-c0
+.PHONY: check-floorplan-c0 check-floorplan-c0-negative c0-bench signoff-c0 signoff-c0-run signoff-c0-scripts views-c0 ci-c0
 
 # C0 in continuous integration: its flow through placement, its floorplan
 # targets and the early sign-off of its constraints and taps.
-ci-c0: check-floorplan-c0
+ci-c0: check-floorplan-c0 check-floorplan-c0-negative
 	signoff run signoff/fortore_hmm_c0.toml --early $(C0_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_early_c0
 
+CHECK_C0 = CHECK_DB=$(C0_RESULTS)/3_place.odb CHECK_SYNTH=$(C0_RESULTS)/1_synth.odb CHECK_REVISION=c0
+
 check-floorplan-c0: $(C0_STAMPS)/place.done
-	CHECK_DB=$(C0_RESULTS)/3_place.odb \
-	CHECK_SYNTH=$(C0_RESULTS)/1_synth.odb \
-	CHECK_CONFIG=flow/c0/config.mk \
-	openroad -exit -no_splash -no_init -threads 4 scripts/check_floorplan.tcl
+	$(CHECK_C0) CHECK_CONFIG=flow/c0/config.mk $(CHECK_FLOORPLAN)
+
+# Must fail: the placed block with settings whose area goal was raised.
+check-floorplan-c0-negative: $(C0_STAMPS)/place.done
+	@$(call changed_setting,flow/c0/config.mk,DIE_AREA_MAX,23800,28000)
+	@$(call refused,$(CHECK_C0) CHECK_CONFIG=$(SCRIPTS_RUN)/DIE_AREA_MAX_28000.mk $(CHECK_FLOORPLAN),\
+	  $(SCRIPTS_RUN)/check_floorplan_c0_area.log,DIE_AREA_MAX 28000)
 
 # The bench run that the sign-off configuration has no room for, on C0's RTL.
 c0-bench: $(C0_STAMPS)/src.done
@@ -182,6 +187,7 @@ signoff-c0-run:
 # C0 carries B0's victim select, so its displacement step must close with no
 # reserve, as B0's does.
 C0_SCRIPTS = SCRIPTS_RESULTS=$(C0_REPAIR_RESULTS) SCRIPTS_STEP_LIMIT=0 \
+             SCRIPTS_DESIGN=design_c0.json SCRIPTS_RESET_FAULTS="res_valid victim_policy" \
              SCRIPTS_SPEF=$(CURDIR)/build/signoff/fortore_hmm_c0/parasitics/SS.spef \
              SCRIPTS_RUN=$(CURDIR)/build/scripts_c0
 
@@ -201,6 +207,7 @@ signoff-c0:
 	$(MAKE) --no-print-directory signoff-c0-run || status=1; \
 	$(MAKE) --no-print-directory signoff-c0-scripts || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-c0 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-c0-negative || status=1; \
 	$(MAKE) --no-print-directory c0-bench || status=1; \
 	exit $$status
 

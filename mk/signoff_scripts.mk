@@ -12,6 +12,11 @@ SCRIPTS_CHAINS  ?= $(SCRIPTS_RESULTS)/scan_chains.tsv
 SCRIPTS_SPEF    ?= $(CURDIR)/build/signoff/fortore_hmm/parasitics/SS.spef
 SCRIPTS_RUN     ?= $(CURDIR)/build/scripts
 
+# The reset check simulates the revision's own RTL, and each fault below
+# must make it fail; victim_policy is B0's CONTROL bit.
+SCRIPTS_DESIGN       ?= design.json
+SCRIPTS_RESET_FAULTS ?= res_valid
+
 OPENROAD_SCRIPT = openroad -exit -no_splash -no_init
 
 # Runs a command into its log, shows the log and keeps the exit status.
@@ -23,7 +28,7 @@ refused = mkdir -p $(SCRIPTS_RUN); { $(1); } > $(2) 2>&1; status=$$?; cat $(2); 
           else echo "expected exit 1 and '$(3)' in $(2), got exit $$status"; exit 1; fi
 
 .PHONY: signoff-scripts signoff-scripts-negative
-.PHONY: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps step-path
+.PHONY: scan-shift-sim reset-xcheck reset-xcheck-negative vt-mix clock-report macro-straps step-path
 
 signoff-scripts: scan-shift-sim reset-xcheck vt-mix clock-report macro-straps step-path
 
@@ -35,7 +40,7 @@ scan-shift-sim:
 	  --chains $(SCRIPTS_CHAINS),$(SCRIPTS_RUN)/scan_shift_sim.log)
 
 reset-xcheck:
-	@$(call logged,python3 scripts/reset_xcheck.py --odb $(SCRIPTS_DB),$(SCRIPTS_RUN)/reset_xcheck.log)
+	@$(call logged,python3 scripts/reset_xcheck.py --design $(SCRIPTS_DESIGN) --odb $(SCRIPTS_DB),$(SCRIPTS_RUN)/reset_xcheck.log)
 
 vt-mix:
 	@$(call logged,VT_MIX_DB=$(SCRIPTS_DB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl,$(SCRIPTS_RUN)/vt_mix.log)
@@ -64,10 +69,16 @@ signoff-scripts-negative:
 	  --chains $(SCRIPTS_CHAINS) --fault swap,$(SCRIPTS_RUN)/scan_shift_swap.log,MISMATCH flop chain 0)
 	@$(call refused,python3 scripts/scan_shift_sim.py --odb $(SCRIPTS_DB) \
 	  --chains $(SCRIPTS_CHAINS) --fault cut,$(SCRIPTS_RUN)/scan_shift_cut.log,MISMATCH scan_out[0])
-	@$(call refused,python3 scripts/reset_xcheck.py --fault,$(SCRIPTS_RUN)/reset_xcheck_fault.log,UNKNOWN res_out_valid)
+	@$(MAKE) --no-print-directory reset-xcheck-negative
 	@$(call refused,VT_MIX_DB=tests/cases/vt_mix_slvt_heavy.v VT_MIX_TOP=vt_mix_slvt_heavy \
 	  $(OPENROAD_SCRIPT) scripts/vt_mix.tcl,$(SCRIPTS_RUN)/vt_mix_slvt_heavy.log,VT_MIX FAIL  SLVT 60.0%)
 	@$(call refused,CLOCK_DB=$(SCRIPTS_DB) CLOCK_SPEF=$(SCRIPTS_SPEF) CLOCK_PORT_LIMIT=1 CLOCK_WORK=$(SCRIPTS_RUN)/clock_report_tight \
 	  $(OPENROAD_SCRIPT) scripts/clock_report.tcl,$(SCRIPTS_RUN)/clock_report_tight.log,port registers over 1)
 	@$(call refused,STEP_DB=$(SCRIPTS_DB) STEP_SPEF=$(SCRIPTS_SPEF) STEP_LIMIT=1000 \
 	  $(OPENROAD_SCRIPT) -threads 1 scripts/step_path.tcl,$(SCRIPTS_RUN)/step_path_tight.log,step path below 1000 ps)
+
+# Each fault must leave an output unknown after reset.
+reset-xcheck-negative: $(addprefix reset-xcheck-fault-,$(SCRIPTS_RESET_FAULTS))
+
+reset-xcheck-fault-%:
+	@$(call refused,python3 scripts/reset_xcheck.py --design $(SCRIPTS_DESIGN) --fault $*,$(SCRIPTS_RUN)/reset_xcheck_$*.log,unknown in)

@@ -27,18 +27,26 @@ mutants:
 #==============================================================================
 # Continuous integration
 #==============================================================================
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-reset
 
-ci: ci-function ci-flow ci-early ci-c0
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function ci-flow ci-early ci-c0 ci-reset
+	@echo "ci: 6 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function
 
-ci-flow: check-floorplan
+ci-flow: check-floorplan check-floorplan-negative
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# The reset check on each revision's RTL, with its faults
+ci-reset: b0-src c0-src
+	python3 scripts/reset_xcheck.py --rtl-only
+	python3 scripts/reset_xcheck.py --rtl-only --design design_b0.json
+	python3 scripts/reset_xcheck.py --rtl-only --design design_c0.json
+	$(MAKE) --no-print-directory reset-xcheck-negative SCRIPTS_RUN=$(CURDIR)/build/scripts_ci
+	$(MAKE) --no-print-directory reset-xcheck-negative $(B0_SCRIPTS) SCRIPTS_RUN=$(CURDIR)/build/scripts_ci_b0
 
 #==============================================================================
 # Sign-off
@@ -54,6 +62,7 @@ signoff: repair
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-negative || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-negative || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
@@ -63,11 +72,15 @@ signoff-run:
 # B0 is the ECO on A0's routed block, judged by a configuration of its own.
 SIGNOFF_CONFIG_B0 := signoff/fortore_hmm_b0.toml
 
+B0_SCRIPTS = SCRIPTS_RESULTS=$(B0_ECO_RESULTS) SCRIPTS_DESIGN=design_b0.json \
+             SCRIPTS_RESET_FAULTS="res_valid victim_policy" \
+             SCRIPTS_SPEF=$(CURDIR)/build/signoff/fortore_hmm_b0/parasitics/SS.spef \
+             SCRIPTS_RUN=$(CURDIR)/build/scripts_b0
+
 signoff-b0: b0
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG_B0) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fortore_hmm_b0 || status=1; \
-	$(MAKE) --no-print-directory -k signoff-scripts SCRIPTS_RESULTS=$(B0_ECO_RESULTS) \
-	  SCRIPTS_SPEF=$(CURDIR)/build/signoff/fortore_hmm_b0/parasitics/SS.spef \
-	  SCRIPTS_RUN=$(CURDIR)/build/scripts_b0 || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts $(B0_SCRIPTS) || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck-negative $(B0_SCRIPTS) || status=1; \
 	$(MAKE) --no-print-directory b0-bench || status=1; \
 	exit $$status

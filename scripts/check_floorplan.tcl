@@ -6,7 +6,8 @@
 #   CHECK_DB          placed database (.odb), or a .def read with the kit's LEFs
 #   CHECK_SYNTH       synthesized database (1_synth.odb), or
 #   CHECK_SYNTH_AREA  synthesized cell area in um2
-#   CHECK_CONFIG      flow/config.mk, or flow/c0/config.mk for C0's targets
+#   CHECK_CONFIG      flow settings held to the targets, flow/config.mk or flow/c0/config.mk
+#   CHECK_REVISION    a0 (A0 and B0) or c0, the revision whose targets apply
 
 set failures 0
 set checks   0
@@ -27,6 +28,42 @@ proc microns {value} {
 }
 
 #==============================================================================
+# Targets
+#==============================================================================
+# Outline and bank rows by revision (specification, sections 10.1, 10.2 and
+# 10.6). They are fixed here so that a changed setting fails rather than
+# moving its own target.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
+switch -- $revision {
+  a0 {
+    set targets {START_UTILIZATION 50 OUTLINE_ASPECT 1.6 MACRO_ROWS_HALO_X 2.0
+                 MACRO_ROWS_HALO_Y 2.0 BANK_CHANNEL 10.0}
+  }
+  c0 {
+    set targets {DIE_AREA_MAX 23800 OUTLINE_ASPECT 1.6 MACRO_ROWS_HALO_X 2.0
+                 MACRO_ROWS_HALO_Y 1.08 BANK_CHANNEL 6.0 BANK_ROW_WEST 38.0}
+  }
+  default {
+    puts "CHECK FAIL: CHECK_REVISION is '$revision', not a0 or c0"
+    exit 1
+  }
+}
+set area_goal [dict exists $targets DIE_AREA_MAX]
+if {$area_goal} {
+  set die_area_max [dict get $targets DIE_AREA_MAX]
+} else {
+  set utilization_target [expr {[dict get $targets START_UTILIZATION] / 100.0}]
+}
+set utilization_margin 0.01
+set aspect_target      [dict get $targets OUTLINE_ASPECT]
+set aspect_margin      0.01
+set halo_x             [dict get $targets MACRO_ROWS_HALO_X]
+set halo_y             [dict get $targets MACRO_ROWS_HALO_Y]
+set channel            [dict get $targets BANK_CHANNEL]
+set row_west           [expr {[dict exists $targets BANK_ROW_WEST] ? [dict get $targets BANK_ROW_WEST] : ""}]
+set max_chain_length   400
+
+#==============================================================================
 # Settings
 #==============================================================================
 set settings {}
@@ -41,26 +78,24 @@ close $config
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {
-    result settings 0 "$name is not set in $::env(CHECK_CONFIG)"
     return ""
   }
   return [dict get $settings $name]
 }
 
-# A0 sizes its core for a starting utilization, C0 for a die area goal.
-set area_goal [dict exists $settings DIE_AREA_MAX]
-if {$area_goal} {
-  set die_area_max [setting DIE_AREA_MAX]
-} else {
-  set utilization_target [expr {[setting START_UTILIZATION] / 100.0}]
+# The die area setting is a ceiling, every other one must equal its target.
+set setting_problems {}
+dict for {name target} $targets {
+  set value [setting $name]
+  if {![string is double -strict $value]} {
+    lappend setting_problems "$name '$value'"
+  } elseif {$name eq "DIE_AREA_MAX" ? $value > $target : abs($value - $target) > 1e-6} {
+    lappend setting_problems "$name $value"
+  }
 }
-set utilization_margin 0.01
-set aspect_target      [setting OUTLINE_ASPECT]
-set aspect_margin      0.01
-set halo_x             [setting MACRO_ROWS_HALO_X]
-set halo_y             [setting MACRO_ROWS_HALO_Y]
-set channel            [setting BANK_CHANNEL]
-set max_chain_length   400
+result settings [expr {[llength $setting_problems] == 0}] \
+  [format "%s targets of %s, %d off %s" $revision [file tail $::env(CHECK_CONFIG)] \
+     [llength $setting_problems] $setting_problems]
 
 #==============================================================================
 # Databases
@@ -218,8 +253,7 @@ dict for {table ways} $banks {
   }
 }
 # each row spans the four pairs and sits in the middle of the core, or for
-# C0 at BANK_ROW_WEST from the west core edge
-set row_west [expr {[dict exists $settings BANK_ROW_WEST] ? [setting BANK_ROW_WEST] : ""}]
+# C0 at its planned distance from the west core edge
 foreach table {a b} {
   set left  [$core xMax]
   set right [$core xMin]
@@ -303,47 +337,51 @@ result ports [expr {$counted == 776 && [llength $misplaced] == 0}] \
 # Port order
 #==============================================================================
 # C0 keeps the order of the table written from A0's block on every edge.
-if {[dict exists $settings C0_PIN_ORDER]} {
-  set order_file [string map [list {$(C0_DIR)} [file dirname [file normalize $::env(CHECK_CONFIG)]]] \
-                    [setting C0_PIN_ORDER]]
-  set planned_order {}
-  set table [open $order_file]
-  while {[gets $table line] >= 0} {
-    if {[string match "#*" $line] || [string match "edge\t*" $line]} continue
-    lassign [split $line "\t"] edge position name
-    dict lappend planned_order $edge $name
-  }
-  close $table
-  set placed_order {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set box [$bterm getBBox]
-    if {[$box xMin] == [$die xMin]} {
-      dict lappend placed_order west [list [$box yMin] [$bterm getName]]
-    } elseif {[$box xMax] == [$die xMax]} {
-      dict lappend placed_order east [list [$box yMin] [$bterm getName]]
-    } elseif {[$box yMax] == [$die yMax]} {
-      dict lappend placed_order north [list [$box xMin] [$bterm getName]]
-    } else {
-      dict lappend placed_order south [list [$box xMin] [$bterm getName]]
+if {$revision eq "c0"} {
+  set c0_dir [file normalize [file join [file dirname [info script]] .. flow c0]]
+  set order_file [string map [list {$(C0_DIR)} $c0_dir] [setting C0_PIN_ORDER]]
+  if {![file isfile $order_file]} {
+    result pin_order 0 "no order table '$order_file'"
+  } else {
+    set planned_order {}
+    set table [open $order_file]
+    while {[gets $table line] >= 0} {
+      if {[string match "#*" $line] || [string match "edge\t*" $line]} continue
+      lassign [split $line "\t"] edge position name
+      dict lappend planned_order $edge $name
     }
-  }
-  set order_problems {}
-  foreach edge {west east north south} {
-    set names {}
-    if {[dict exists $placed_order $edge]} {
-      foreach entry [lsort -integer -index 0 [dict get $placed_order $edge]] {
-        lappend names [lindex $entry 1]
+    close $table
+    set placed_order {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set box [$bterm getBBox]
+      if {[$box xMin] == [$die xMin]} {
+        dict lappend placed_order west [list [$box yMin] [$bterm getName]]
+      } elseif {[$box xMax] == [$die xMax]} {
+        dict lappend placed_order east [list [$box yMin] [$bterm getName]]
+      } elseif {[$box yMax] == [$die yMax]} {
+        dict lappend placed_order north [list [$box xMin] [$bterm getName]]
+      } else {
+        dict lappend placed_order south [list [$box xMin] [$bterm getName]]
       }
     }
-    set planned [expr {[dict exists $planned_order $edge] ? [dict get $planned_order $edge] : {}}]
-    if {$names ne $planned} {
-      lappend order_problems "$edge differs ([llength $names] placed, [llength $planned] planned)"
+    set order_problems {}
+    foreach edge {west east north south} {
+      set names {}
+      if {[dict exists $placed_order $edge]} {
+        foreach entry [lsort -integer -index 0 [dict get $placed_order $edge]] {
+          lappend names [lindex $entry 1]
+        }
+      }
+      set planned [expr {[dict exists $planned_order $edge] ? [dict get $planned_order $edge] : {}}]
+      if {$names ne $planned} {
+        lappend order_problems "$edge differs ([llength $names] placed, [llength $planned] planned)"
+      }
     }
+    result pin_order [expr {[llength $order_problems] == 0}] \
+      [format "order of %s on 4 edges, %d problems %s" [file tail $order_file] \
+         [llength $order_problems] $order_problems]
   }
-  result pin_order [expr {[llength $order_problems] == 0}] \
-    [format "order of %s on 4 edges, %d problems %s" [file tail $order_file] \
-       [llength $order_problems] $order_problems]
 }
 
 #==============================================================================

@@ -71,7 +71,11 @@ def simulate(name, sources):
     ports = re.findall(r"^UNKNOWN_COUNT (\S+) (\d+)$", output, re.M)
     if sum(int(count) for _, count in ports) != unknown:
         broken(f"{name}: unknown counts by port do not add up, see {log}")
-    print(f"{name}: {checks} sampled cycles, {unknown} unknown, {results} results, {frames} ring frames")
+    staging = re.search(r"^STAGING_READS (\d+)$", output, re.M)
+    if staging is None:
+        broken(f"{name}: simulation ended without its count of staging reads, see {log}")
+    print(f"{name}: {checks} sampled cycles, {unknown} unknown, {results} results, {frames} ring frames, "
+          f"{staging.group(1)} staging register reads not checked")
     for port, count in ports:
         print(f"{name}: {port} unknown in {count} cycles")
     return checks, unknown, [port for port, _ in ports]
@@ -80,17 +84,27 @@ def simulate(name, sources):
 #==============================================================================
 # Arguments
 #==============================================================================
+# Fault name: file, reset assignment and its faulty replacement
+FAULTS = {
+    "res_valid": ("resolver.v", r"res_valid(\s+)<= 1'b0;", r"res_valid\1<= res_valid;"),
+    "victim_policy": ("ring_interface.v", r"victim_policy(\s+)<= 1'b0;", r"victim_policy\1<= victim_policy;"),
+}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--rtl-only", action="store_true", help="leave out the layout netlist")
 parser.add_argument("--netlist", type=Path, help="layout netlist (.v)")
 parser.add_argument("--odb", type=Path,
                     help="database to write the netlist from (default: the final .v, else 6_final.odb)")
-parser.add_argument("--fault", action="store_true",
-                    help="RTL copy in which the result valid flop loses its reset")
+parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                    help="design file whose RTL list is simulated (default: design.json)")
+parser.add_argument("--fault", choices=sorted(FAULTS),
+                    help="RTL copy in which one control flop loses its reset")
 parser.add_argument("--work", type=Path)
 args = parser.parse_args()
 
-work = args.work or ROOT / "build/scripts" / ("reset_xcheck_fault" if args.fault else "reset_xcheck")
+revision = args.design.stem.removeprefix("design").lstrip("_")
+work = args.work or ROOT / "build/scripts" / "_".join(
+    part for part in ("reset_xcheck", revision, args.fault) if part)
 work.mkdir(parents=True, exist_ok=True)
 
 try:
@@ -102,22 +116,30 @@ except sim_models.ModelError as error:
 #==============================================================================
 # RTL
 #==============================================================================
-design = json.loads((ROOT / "design.json").read_text())
+design_file = args.design.resolve()
+if not design_file.is_file():
+    broken(f"no design file {design_file}")
+design = json.loads(design_file.read_text())
 rtl = [ROOT / name for name in design["files"]]
 missing = [str(path) for path in rtl if not path.is_file()]
 if missing:
     broken(f"missing RTL {missing}")
+print(f"rtl: {len(rtl)} files of {design_file.name}, from {rtl[0].parent}")
 
 if args.fault:
     copy = work / "rtl"
-    copy.mkdir(exist_ok=True)
+    shutil.rmtree(copy, ignore_errors=True)
+    copy.mkdir(parents=True)
     rtl = [Path(shutil.copy(path, copy)) for path in rtl]
-    resolver = copy / "resolver.v"
-    text, count = re.subn(r"res_valid(\s+)<= 1'b0;", r"res_valid\1<= res_valid;", resolver.read_text())
+    name, pattern, replacement = FAULTS[args.fault]
+    target = copy / name
+    if not target.is_file():
+        broken(f"fault: {name} is not in {design_file.name}")
+    text, count = re.subn(pattern, replacement, target.read_text())
     if count != 1:
-        broken(f"fault: {count} reset assignments of res_valid found in resolver.v")
-    resolver.write_text(text)
-    print(f"fault: res_valid keeps its value in reset ({resolver})")
+        broken(f"fault: {count} reset assignments of {args.fault} found in {name}")
+    target.write_text(text)
+    print(f"fault: {args.fault} keeps its value in reset ({target})")
 
 runs = {"rtl": simulate("rtl", rtl)}
 

@@ -169,6 +169,13 @@ module reset_xcheck_tb;
         end
     end
 
+    // The staging registers take no reset, so a read response from one of
+    // them can carry an unknown value until software writes it.
+    integer staging_reads = 0;
+    wire staging_response = ring_out_valid === 1'b1 && ring_out_cmd === 2'b10 &&
+                            ring_out_addr[15:12] === STATION && ring_out_addr[11:6] === 6'd0 &&
+                            ring_out_addr[1:0] === 2'd0 && ring_out_addr[5:2] >= 4'd2 &&
+                            ring_out_addr[5:2] <= 4'd4;
     always @(negedge clk_ring) begin
         if (!rst_ring_n && ring_edges >= 3) ring_control = 1'b1;
         if (rst_ring_n && ring_edges >= 3) ring_all = 1'b1;
@@ -180,7 +187,8 @@ module reset_xcheck_tb;
         end
         if (ring_all) begin
             if (^ring_out_addr === 1'bx) report(10);
-            if (^ring_out_data === 1'bx) report(11);
+            if (staging_response) staging_reads = staging_reads + 1;
+            else if (^ring_out_data === 1'bx) report(11);
         end
     end
 
@@ -204,12 +212,26 @@ module reset_xcheck_tb;
         end
     end
 
+    // Each ring reset release is followed by reads of every register that
+    // has a reset value, before random traffic can write one. The staging
+    // registers (offsets 0x008 to 0x010) take no reset and are left out.
+    integer sweep = 16;
+    always @(posedge rst_ring_n) sweep = 0;
     always @(negedge clk_ring) begin
-        ring_in_valid <= ($random(seed) & 1);
-        ring_in_cmd   <= $random(seed);
-        address        = $random(seed);
-        ring_in_addr  <= {address[31] ? STATION : address[15:12], 6'd0, address[5:0]};
-        ring_in_data  <= $random(seed);
+        if (sweep == 2) sweep = 5;
+        if (ring_all && sweep < 16) begin
+            ring_in_valid <= 1'b1;
+            ring_in_cmd   <= 2'd0;
+            ring_in_addr  <= {STATION, 6'd0, sweep[3:0], 2'd0};
+            ring_in_data  <= $random(seed);
+            sweep = sweep + 1;
+        end else begin
+            ring_in_valid <= ($random(seed) & 1);
+            ring_in_cmd   <= $random(seed);
+            address        = $random(seed);
+            ring_in_addr  <= {address[31] ? STATION : address[15:12], 6'd0, address[5:0]};
+            ring_in_data  <= $random(seed);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -238,6 +260,7 @@ module reset_xcheck_tb;
         for (port = 0; port < PORTS; port = port + 1) begin
             if (unknown_count[port] != 0) $display("UNKNOWN_COUNT %0s %0d", port_name(port), unknown_count[port]);
         end
+        $display("STAGING_READS %0d", staging_reads);
         $display("RESET_XCHECK_RESULT checks %0d unknown %0d results %0d frames %0d armed %0d%0d%0d%0d",
                  checks, unknown, results, frames, core_control, core_all, ring_control, ring_all);
         $finish;

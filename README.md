@@ -76,13 +76,20 @@ of the second pass of C0's repair stage. C0 is not signed off.
 | Starting utilization | 50% | 50.0%; 56.3% placed | - | 59.3% (set by the area goal); 66.7% routed |
 | SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells | 4.7% of 42,724 cells |
 | Scan chains | at most 400 flops, one domain | 20 chains, 6,098 flops; shift simulation passes | 20 chains, 6,116 flops; shift simulation passes | 20 chains, 6,100 flops; shift simulation passes |
-| Four-state reset | no unknown output after reset | 0 unknown, RTL and routed netlist | 0 unknown, RTL and ECO netlist | 0 unknown, RTL and routed netlist |
+| Four-state reset | no unknown output after reset | 0 unknown in 1,340 cycles on A0's RTL; 0 on the routed netlist (r16) | 0 unknown in 1,340 cycles on the patched RTL; 0 on the ECO netlist (r16) | 0 unknown in 1,340 cycles on C0's RTL; 0 on the routed netlist (r21) |
 | Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 | 42,724 |
 | Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD (15.1 mV), 1.89% VSS, estimate |
 | DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same | 0 beyond a stock block's (a sample of the windows) |
 | LVS, routing | clean | pass; router 0 violations | pass; router 0 violations | pass; router 0 violations |
 | Power, workload | reported | 57.8 mW, of which banks 52.0 mW (estimate) | 57.8 mW (estimate) | 58.0 mW (estimate) |
 | Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back | built from r21 and read back: FF passes; SS fails on one port, hdr_in_data[369], whose hold arc is 71.0 ps optimistic (limit 70; open) |
+
+The four-state reset check simulates each revision's own RTL and reads
+every register that has a reset value after each ring reset. Its RTL
+figures come from `make ci-reset` at the commit that added the register
+reads, where each revision's faults fail it (`res_valid` kept in reset on
+all three; B0's and C0's `CONTROL` bit kept in reset). Its netlist figures
+come from runs r16 and r21, made before the register reads were added.
 
 The step-path figures come from `make step-path` (`scripts/step_path.tcl`)
 on each sign-off extraction; A0's matches the hand measurement of r13. The
@@ -192,6 +199,10 @@ Open:
   section 2.4); the add then runs under 0 or under the old setting.
 * Bench mutant 105 (`insert_engine.v`, `~in_stash` stuck at 1) survives on
   both revisions; the verification plan gives why no input can show it.
+* The four-state reset check's netlist runs (A0 and B0 in r16, C0 in r21)
+  were made before the check read the registers after each ring reset, and
+  have not been repeated since; they need the routed databases, which
+  `make signoff` and `make signoff-c0` rebuild.
 
 ## Use
 
@@ -201,11 +212,13 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan check and the early sign-off, for A0 and for C0 |
+| `make ci` | the test command: bench, coverage and mutants, the flow through placement, the floorplan check with its negative runs and the early sign-off, for A0 and for C0, and the four-state reset check on the RTL of A0, B0 and C0 with its faults |
 | `make bench` | the bench on the RTL |
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one flow stage each, in `build/flow` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the flow's settings and the placed design to the floorplan and scan targets, which the check fixes for each revision |
+| `make check-floorplan-negative` | the floorplan check on a floorplan that breaks every target and on settings with a changed utilization and aspect, each of which must fail |
+| `make ci-reset` | the four-state reset check on the RTL of A0, B0 and C0, and its faults, each of which must fail |
 | `make signoff` | rebuilds A0 to GDS and through the repair stage, then B0, and runs `signoff` and the project's own scripts on both, with their negative runs (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make repair` | port balance, hold and slew repair on the routed block, in `build/eco_repair`; its database is the one signed off |
 | `make b0` | the B0 ECO on the repaired A0 block, in `build/b0` |
@@ -214,7 +227,7 @@ Python 3, and the `signoff` command, which is the project's sign-off.
 | `make step-path` | the displacement step's slack at SS on the sign-off extraction (150 ps for A0, met for B0); part of the sign-off scripts |
 | `make picture` | draws A0's signed-off database into `runs/fortore_hmm_routed.png` |
 | `make c0` | builds C0 through its repair stage in `build/c0` (`c0-synth` to `c0-finish`, `c0-repair` for single stages) |
-| `make check-floorplan-c0` | holds C0's placed design to its own floorplan targets, A0's port order among them |
+| `make check-floorplan-c0` | holds C0's settings and placed design to its own floorplan targets, A0's port order among them; `check-floorplan-c0-negative` must fail on settings with a raised area goal |
 | `make signoff-c0` | rebuilds C0 from an empty work area and runs `signoff` on `signoff/fortore_hmm_c0.toml`, the project's scripts with their negative runs, the floorplan check and the remaining bench run |
 | `make views-c0` | hand-off views of C0 in `build/views/c0` |
 
