@@ -212,15 +212,16 @@ at which a core reset takes effect gets no result.
 
 Each reset pin is asynchronous and active low, and passes through a two-flop
 synchronizer in its own domain. A reset is defined by the edges of its
-domain's clock after the pin changes (specification, section 2.2), as the
-table below shows.
+domain's clock after the pin changes, as the table below shows. The minimum
+assertion, at the rated clock periods and at others, is given in the
+specification, section 2.2.
 
-============ ========== ============================== ===================== =====================
-Pin          Domain     Minimum assertion              Takes effect          Ends
-============ ========== ============================== ===================== =====================
-rst_core_n   clk_core   40 ns (32 clk_core cycles)     3rd edge after fall   3rd edge after rise
-rst_ring_n   clk_ring   40 ns (10 clk_ring cycles)     3rd edge after fall   3rd edge after rise
-============ ========== ============================== ===================== =====================
+============ ========== ===================== =====================
+Pin          Domain     Takes effect          Ends
+============ ========== ===================== =====================
+rst_core_n   clk_core   3rd edge after fall   3rd edge after rise
+rst_ring_n   clk_ring   3rd edge after fall   3rd edge after rise
+============ ========== ===================== =====================
 
 Both clocks must run while either reset is asserted. The resets need no
 order: each can be asserted alone at any time, with the outcome of the

@@ -79,7 +79,8 @@ A valid read or write request whose ``addr[15:12]`` equals
 a read request by a read response carrying the register's value, a write
 request by a write acknowledge carrying the code below. Every other valid
 frame leaves unchanged. When ``ring_in_valid`` is 0, every ``ring_out_*``
-output is 0 in the next cycle.
+output is 0 in the next cycle. A read response carries the register's value
+as held before the edge that samples the request.
 
 ========== ===== ====================================================================
 Ack code   Value Meaning
@@ -100,22 +101,22 @@ not zero name no register.
 
 The registers are listed by byte offset.
 
-====== ================ ====== ================================================= ========
+====== ================ ====== ================================================= =============================================
 Offset Register         Access Fields                                            Reset
-====== ================ ====== ================================================= ========
+====== ================ ====== ================================================= =============================================
 0x000  ID               RO     31:0 = 0x484D4D01                                 constant
 0x004  CONTROL          RW     0 = victim policy (B0 only; A0 reads 0)           0
 0x008  STAGE_KEY        RW     11:0 tenant, 19:12 name, 23:20 priority, 31:24 b1 none
 0x00C  STAGE_FP         RW     31:0 fingerprint                                  none
 0x010  STAGE_META       RW     31:0 metadata                                     none
 0x014  COMMAND          WO     1:0 operation: 1 add, 2 delete, 3 clear; reads 0  none
-0x018  STATUS           RO     0 busy, 7:4 result code, 8 core ready             0
+0x018  STATUS           RO     0 busy, 7:4 result code, 8 core ready             result 0; busy and core ready follow the core
 0x01C  RULE_COUNT       RO     11:0 rules in table and stash                     0
 0x020  STASH_COUNT      RO     4:0 valid stash entries                           0
 0x024  LOOKUP_COUNT     RO     31:0 results sent                                 0
 0x028  HIT_COUNT        RO     31:0 hits sent                                    0
 0x02C  FAILED_ADD_COUNT RO     31:0 adds refused as table full                   0
-====== ================ ====== ================================================= ========
+====== ================ ====== ================================================= =============================================
 
 The staging registers take no reset and read back what was written. Fields
 not listed read 0. The counters wrap. The five counter registers are the
@@ -228,8 +229,8 @@ both resets together                            an empty table, an idle ring, co
 
 A reset takes effect at the third edge of its domain's clock after the pin
 falls, and ends at the third edge after the pin rises, which is the first
-edge at which the domain samples its inputs. The minimum assertion is 40 ns
-for each pin. Outputs of a domain in reset are 0.
+edge at which the domain samples its inputs. The minimum assertion is given
+in the specification, section 2.2. Outputs of a domain in reset are 0.
 
 5 Scan
 ======

@@ -55,6 +55,9 @@ The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
 held at 1, both clock ports driven at 100 MHz by the tester). Capture uses the
 functional clocks in ``func``.
 
+Either clock can stop, without glitches, outside reset. The crossings complete
+when it runs again.
+
 2.2 Resets
 ----------
 
@@ -76,11 +79,18 @@ first three edges of the domain's clock after the pin changes.
   domain samples its ports: a beat or frame presented in the cycle ending at e3
   is accepted, one presented in the cycle ending at e2 is ignored.
 
-The minimum assertion is 40 ns for both pins (32 clk_core cycles, 10
-clk_ring cycles). This covers the pin's own synchronizer and two edges of the
-other domain's synchronizers of the handshake levels that the reset clears
-(section 8.3), so that each domain sees the other's levels settle while the
-reset is still held. Both clocks must run during reset.
+At the rated periods the minimum assertion is 40 ns for both pins (32
+clk_core cycles, 10 clk_ring cycles). This covers the pin's own synchronizer
+and two edges of the other domain's synchronizers of the handshake levels that
+the reset clears (section 8.3), so that each domain sees the other's levels
+settle while the reset is still held. Both clocks must run during reset.
+
+Either clock can run slower than its rated period, and either can be the
+faster. The minimum assertion is then the longest of 40 ns, 32 clk_core
+cycles and 10 clk_ring cycles.
+
+At power-up both pins are held low until both clocks have run for the minimum
+assertion.
 
 2.3 What a reset of one domain does
 -----------------------------------
@@ -99,7 +109,8 @@ already taken by the core completes in the core. Its acknowledge is ignored by
 the ring, and ``STATUS.busy`` reads 1 until the core is idle again. A command
 whose request was high when the ring reset took effect is either taken and
 executed in full, or not taken at all; which of the two happens depends on the
-clock phase, and software learns it from the counters.
+clock phase. The counters show it where the command changes one. Otherwise
+software repeats the command, which is harmless for every operation.
 
 Both resets together leave an empty table, which the core clears after its
 reset, and an idle ring.
@@ -294,7 +305,8 @@ metadata), delete (key, priority, ``b1``) and clear. The engine derives
 ``b2 = b1 ^ fold(fp)`` from the copy.
 
 Each command ends at its **done edge**, which loads the result code, raises
-the acknowledge level and updates the counters (section 8.4).
+the acknowledge level and updates the counters (section 8.4). The done edge is
+the edge of the command's last action.
 
 ============== ===== ===================================================
 Result code    Value Meaning
@@ -407,6 +419,9 @@ falls on one of these edges is a miss.
   done edge (cleared). It zeroes the rule counter; the lookup, hit and
   failed-add counters keep counting.
 
+A clear keeps the round-robin pointer. The stash count falls to 0 at its
+first edge and the rule counter at its done edge.
+
 7 Stash
 =======
 
@@ -490,7 +505,9 @@ mirror request whenever the request and the synchronized acknowledge are both
 low; the core, seeing the request, copies the counters into its snapshot and
 raises its acknowledge; the ring, seeing the acknowledge, copies the snapshot
 and drops its request; the core drops its acknowledge when it sees the request
-low. A mirror read is a few ring cycles old.
+low. A counter read returns a value that the counter held at most 9 clk_ring
+and 6 clk_core cycles before the edge that samples the read. At the rated
+periods the phases of the two clocks keep that age within 34 ns.
 
 9 Scan and clock gating
 =======================
@@ -586,13 +603,31 @@ beside it. Every leaf net longer than 40 um (half perimeter) has its sinks
 grouped within 18 um, and each group gets a buffer of its own, so all sinks
 of that leaf keep the same depth.
 
-Port budgets count from the mean register arrival. After the tree is built,
-each register on a ``hdr_in`` or ``res_out`` path whose arrival lies more
-than 20 ps from the mean at the slow corner is moved, behind the same clock
-gate, to a leaf within 40 um or an upper net of its own clock path within
-80 um, whichever arrives nearest the mean. The
-limits at sign-off are 62.5 ps from the mean (5% of the period) and, for this
-block, 30 ps from the mean of the port registers of the same edge.
+Port budgets count from the mean register arrival. The limits at sign-off are
+62.5 ps from the mean (5% of the period) and, for this block, 30 ps from the
+mean of the port registers of the same edge. After the tree is built, each
+register on a ``hdr_in`` or ``res_out`` path whose late arrival at the slow
+corner lies more than 12 ps from the mean of its edge's port registers is
+moved, behind the same clock gate, to a leaf within 40 um or an upper net of
+its own clock path within 80 um, whichever arrives nearest that mean, at most
+three registers to a net. A late register with no nearer net gets a buffer of
+its own on an upper net. A west register behind a clock gate other than that
+of most of its edge aims 18 ps ahead of the mean, because sign-off reads such
+registers 18 ps later than the placement estimate does. The moves run in two
+passes, the second taking the registers that the first one's moves pushed out.
+
+The routed block then passes through a repair stage, from which the signed-off
+database and the B0 ECO start. It times the block on the sign-off command's
+extraction at the slow and fast corners. Each port register more than 15 ps
+from the mean of its edge moves to the leaf, behind the same clock gate or
+clock port and within 40 um, whose registers arrive nearest that mean, at most
+three to a leaf. Slew and load are repaired, then hold to the flow's hold
+margin, and an endpoint that is left short of the margin with 100 ps of setup
+slack gets a buffer of its own, in up to four rounds. The new and resized
+cells are legalized with every other cell locked. Every signal wire except the
+clock tree's is then removed and the block is routed again from the flow's
+guides, because routing only the changed nets left pins of unchanged
+neighbouring cells without access.
 
 10.5 Routing layers
 -------------------

@@ -570,8 +570,9 @@ open.
 All twelve runs pass on the RTL at stash depth 24 under Verilator 5.046 in
 about two seconds together, also when every register and memory starts from
 random values or from all ones. The sign-off checks of design, bench, coverage
-(100% of lines and branches) and mutants pass on the RTL. The runs on the
-synthesized and final netlists have not been made yet.
+(100% of lines and branches) and mutants pass on the RTL. In run r16 the
+gate-level check of the sign-off command passed all twelve runs on the
+synthesized and on the final netlist, each from four starts (24 of 24).
 
 On B0, the twelve runs of ``design_b0.json`` pass on the patched RTL in about
 1.5 seconds together, and ``both_resets`` passes under ``make b0-bench``.
@@ -584,5 +585,6 @@ which were not kept: the victim always at the pointer, the search starting at
 way 0, at the next way or going backwards, the highest priority taken, the
 pointer moved past the victim, ``CONTROL`` read by the engine directly,
 ``CONTROL`` written while a command is pending, and ``CONTROL`` kept through
-a ring reset. Each case fails on at least one of them. The B0 runs on the
-synthesized and ECO netlists have not been made.
+a ring reset. Each case fails on at least one of them. In run r16 the
+gate-level check passed the twelve B0 runs on the resynthesized and on the ECO
+netlist, each from four starts (24 of 24).
