@@ -47,6 +47,7 @@ ci-reset: b0-src c0-src
 	python3 scripts/reset_xcheck.py --rtl-only --design design_c0.json
 	$(MAKE) --no-print-directory reset-xcheck-negative SCRIPTS_RUN=$(CURDIR)/build/scripts_ci
 	$(MAKE) --no-print-directory reset-xcheck-negative $(B0_SCRIPTS) SCRIPTS_RUN=$(CURDIR)/build/scripts_ci_b0
+	$(MAKE) --no-print-directory reset-xcheck-negative $(C0_SCRIPTS) SCRIPTS_RUN=$(CURDIR)/build/scripts_ci_c0
 
 #==============================================================================
 # Sign-off
