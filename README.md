@@ -76,7 +76,7 @@ of the second pass of C0's repair stage. C0 is not signed off.
 | Starting utilization | 50% | 50.0%; 56.3% placed | - | 59.3% (set by the area goal); 66.7% routed |
 | SLVT share | at most 35% of cells | 4.6% of 42,717 cells | 4.9% of 42,985 cells | 4.7% of 42,724 cells |
 | Scan chains | at most 400 flops, one domain | 20 chains, 6,098 flops; shift simulation passes | 20 chains, 6,116 flops; shift simulation passes | 20 chains, 6,100 flops; shift simulation passes |
-| Four-state reset | no unknown output after reset | 0 unknown in 1,340 cycles on A0's RTL; 0 on the routed netlist (r16) | 0 unknown in 1,340 cycles on the patched RTL; 0 on the ECO netlist (r16) | 0 unknown in 1,340 cycles on C0's RTL; 0 on the routed netlist (r21) |
+| Four-state reset | no unknown output after reset | 0 unknown on the RTL and the placed netlist; 0 on the routed netlist (r16) | 0 unknown on the patched RTL and its synthesized netlist; 0 on the ECO netlist (r16) | 0 unknown on C0's RTL and placed netlist; 0 on the routed netlist (r21) |
 | Placed cells | planned 51,000, corrected to about 40,000 | 42,717 | 42,985 | 42,724 |
 | Static IR drop | 3% per rail | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD, 1.90% VSS (15.1 mV), estimate | 2.15% VDD (15.1 mV), 1.89% VSS, estimate |
 | DRC | no marker beyond a stock block's | 0 beyond a stock block's (a sample of the windows) | same | 0 beyond a stock block's (a sample of the windows) |
@@ -85,11 +85,14 @@ of the second pass of C0's repair stage. C0 is not signed off.
 | Views | GDS, LEF, Liberty SS/FF, netlist, SPEF SS/FF, SDC per mode | built and read back | built and read back | built from r21 and read back: FF passes; SS fails on one port, hdr_in_data[369], whose hold arc is 71.0 ps optimistic (limit 70; open) |
 
 The four-state reset check simulates each revision's own RTL and reads
-every register that has a reset value after each ring reset. Its RTL
-figures come from `make ci-reset` at the commit that added the register
-reads, where each revision's faults fail it (`res_valid` kept in reset on
-all three; B0's and C0's `CONTROL` bit kept in reset). Its netlist figures
-come from runs r16 and r21, made before the register reads were added.
+every register that has a reset value after each ring reset release. Its
+RTL and placed or synthesized netlist figures (0 unknown in 1,340 sampled
+cycles each) come from commit `8b37945`: `make ci-reset`, and
+`scripts/reset_xcheck.py` on the placed databases of A0 and C0 and on B0's
+synthesized netlist. Each revision's faults fail it (`res_valid` kept in
+reset on all three, and the `CONTROL` bit kept in reset on B0 and C0). The routed and
+ECO netlist figures come from runs r16 and r21, made before the register
+reads were added, and have not been repeated.
 
 The step-path figures come from `make step-path` (`scripts/step_path.tcl`)
 on each sign-off extraction; A0's matches the hand measurement of r13. The
@@ -199,10 +202,12 @@ Open:
   section 2.4); the add then runs under 0 or under the old setting.
 * Bench mutant 105 (`insert_engine.v`, `~in_stash` stuck at 1) survives on
   both revisions; the verification plan gives why no input can show it.
-* The four-state reset check's netlist runs (A0 and B0 in r16, C0 in r21)
-  were made before the check read the registers after each ring reset, and
-  have not been repeated since; they need the routed databases, which
-  `make signoff` and `make signoff-c0` rebuild.
+* The four-state reset check's runs on the routed and ECO netlists (A0 and
+  B0 in r16, C0 in r21) were made before the check read the registers after
+  each ring reset, and have not been repeated; they need the routed
+  databases, which `make signoff` and `make signoff-c0` rebuild. The
+  placed netlists of A0 and C0 and B0's synthesized netlist pass it with the
+  register reads (commit `8b37945`).
 
 ## Use
 
