@@ -32,3 +32,4 @@ r21,c0 route + finish + signoff,func+shift,30395,39862,6228,133.3,0,-18.0,0,0 be
 r21,c0 repair pass 1 + signoff,func+shift,30395,42592,6428,3.6,0,-3.3,0,0 beyond stock; router 0,r21_c0_rebuild.rst
 r21,c0 repair pass 2 + signoff --record,func+shift,30395,42724,6438,1.1,0,-2.9,0,0 beyond stock; router 0,r21_c0_rebuild.rst
 r22,c0 repair pass 2 trial (extraction read first) + signoff,func+shift,30395,42786,6442,6.9,0,5.1,0,0 beyond stock; router 0,r22_c0_repair_order.rst
+r23,c0 route + finish + signoff --only parasitics+slack,func+shift,30411,39855,6226,75.0,0,-64.6,0,router 0,r23_c0_make_rebuild.rst

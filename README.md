@@ -140,7 +140,10 @@ on unloaded wires, and it timed that path 53 ps better than sign-off
 does. The repair session now reads the extraction first. A trial second
 pass with that change, on r21's first-pass database, passed every
 sign-off check (run r22: hold +5.1 ps at FF, setup +6.9 ps at SS); the
-make flow with it has not yet been built. Every project script passes on C0, the
+make flow with it has not yet been built to the end: run r23 rebuilt C0
+with `make c0` on a new machine through the finish stage, where sign-off
+reads hold -64.6 ps at FF against r21's -18.0 ps, and stopped in the first
+repair pass (`runs/r23_c0_make_rebuild.rst`). Every project script passes on C0, the
 clock report with both edges within 12.1 ps of their mean, and the step
 path keeps +232.4 ps at SS. `make signoff-c0` from a clean checkout and
 release 1.1 have not run.
@@ -176,7 +179,7 @@ Open:
   on two west scan inputs (`scan_in[3]` to `beat_data[155]`, `scan_in[2]`
   to `beat_data[147]`). The cause and its fix are in run record r21; a
   trial of the fix passed every sign-off check (r22), and the make flow
-  with it is not built. Setup at SS is met by only 1.1 ps, on
+  with it has been built only through the finish stage (r23). Setup at SS is met by only 1.1 ps, on
   the compare path that carries hold buffers for a short path from the
   bank capture registers. `make signoff-c0` from a clean checkout and
   release 1.1 have not run.
